@@ -31,3 +31,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0                    # 100 MHz
 uncertainty_ns = [0.008, 0.3]
+
+# ---------------------------------------------------------------- outline, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"             # 45 x 166 um, from the synthesized area at 50% utilization
+max = 7470

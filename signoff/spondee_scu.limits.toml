@@ -100,5 +100,10 @@ figure = "bench_probe_per_cycle"    # probes answered per cycle, one per bank
 min = 3.95
 
 [[goal]]
-figure = "bench_max_probe_latency"  # cycles from probe acceptance to its response, longest of every run
+figure = "bench_probe_latency"      # cycles from probe acceptance to its response, longest of every run
 max = 11
+
+# ---------------------------------------------------------------- outline, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"             # 238 x 258 um: the bank column, the distribution partition and the channels
+max = 61404
