@@ -38,11 +38,11 @@ EQCHECK_CLOCKS_scu_bank    := 'clk'
 EQCHECK_CLOCKS_scu_dist    := 'clk'
 EQCHECK_CLOCKS_spondee_scu := 'clk'
 
-.PHONY: synth synth-force eqcheck $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix eqcheck-,$(SYNTH_LEVELS))
+.PHONY: synth synth-force equiv $(addprefix synth-,$(SYNTH_LEVELS)) $(addprefix equiv-,$(SYNTH_LEVELS))
 
 synth: $(addprefix synth-,$(SYNTH_LEVELS))
 synth-force:
-eqcheck: $(addprefix eqcheck-,$(SYNTH_LEVELS))
+equiv: $(addprefix equiv-,$(SYNTH_LEVELS))
 
 # ---------------------------------------------------------------- synthesis
 # Netlist in build/LEVEL/synth, log, reports and stages in the scratch folder
@@ -81,7 +81,7 @@ space := $(empty) $(empty)
 EQCHECK_LIBS := $(subst $(space),$(comma)$(space),$(foreach lib,$(SYNTH_LIBS),'$(lib)'))
 
 define eqcheck_level
-eqcheck-$(1): $(BUILD)/$(1)/synth/synth.v tools/eqcheck/synth.yaml
+equiv-$(1): $(BUILD)/$(1)/synth/synth.v tools/eqcheck/synth.yaml
 	@mkdir -p $(SYNTH_SCRATCH)/$(1)
 	@echo "eqcheck $(1): synthesized netlist against the RTL"
 	@dir=$$$$(realpath $(SYNTH_SCRATCH)/$(1))/eqcheck && rm -rf $$$$dir && mkdir -p $$$$dir/in && \
@@ -109,7 +109,7 @@ LAYOUT_NETLIST_scu_dist    ?= $(BUILD)/scu_dist/4_place.v
 LAYOUT_NETLIST_spondee_scu ?= $(BUILD)/spondee_scu/4_place.v
 
 define eqcheck_layout_level
-eqcheck-layout-$(1): tools/eqcheck/layout.yaml tools/eqcheck/drop_scan_out.pl | $(BUILD)/$(1)/synth/synth.v
+equiv-layout-$(1): tools/eqcheck/layout.yaml tools/eqcheck/drop_scan_out.pl | $(BUILD)/$(1)/synth/synth.v
 	@mkdir -p $(SYNTH_SCRATCH)/$(1)
 	@test -f $(LAYOUT_NETLIST_$(1)) || { echo "no layout netlist $(LAYOUT_NETLIST_$(1))"; exit 1; }
 	@echo "eqcheck $(1): $(LAYOUT_NETLIST_$(1)) against the RTL"
