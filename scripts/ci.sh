@@ -45,7 +45,7 @@ done
 
 # ---------------------------------------------------------------- flow through placement
 step place make place-scu_bank place-scu_dist THREADS=$THREADS
-step eqcheck-scu_bank make eqcheck-layout-scu_bank THREADS=$THREADS
+step equiv-scu_bank make equiv-layout-scu_bank THREADS=$THREADS
 step check-floorplan make check-floorplan THREADS=$THREADS
 step check-floorplan-bad make check-floorplan-bad THREADS=$THREADS
 
