@@ -36,6 +36,17 @@ sdc  = ["constraints/eco/scu_dist.shift.sdc"]
 # Every port is registered at the boundary, so 70% of the period lies outside.
 [[timing.port]]
 name       = ["*"]
+modes      = ["func"]
+input_pct  = [0, 70]
+output_pct = [0, 70]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 4.0
+
+# In scan shift every port has 70% of the scan period outside, as in the
+# shift constraints.
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
 input_pct  = [0, 70]
 output_pct = [0, 70]
 driver     = "BUFx4_ASAP7_75t_L"
