@@ -20,7 +20,7 @@ help:
 	@echo "make views-LEVEL    abstract and timing views of LEVEL's final layout"
 	@echo "make eco            900 MHz timing ECO of the partitions: layout, GDS and views"
 	@echo "make eco-LEVEL      the ECO of one level (scu_bank, scu_dist or spondee_scu)"
-	@echo "make signoff        every level from a clean build to GDS, and the full sign-off, ECO included"
+	@echo "make signoff        both revisions from a clean build to GDS, sign-off with release bars, own checks"
 	@echo "make own-checks     the project's own checks of the base; own-checks-eco of the ECO revision"
 	@echo "make ci             what CI runs on every landing"
 
@@ -37,21 +37,19 @@ SIGNOFF_CI_CHECKS := lock,design,bench,mutants,coverage
 SIGNOFF_JOBS      ?= 8
 RECORD            ?=
 
-# Every level from its sources to GDS, then the sign-off command on each level,
-# partitions first, then the project's own checks; then the same for the
-# 900 MHz ECO revision, built on the base layouts. Every step runs; the target
-# fails at the end if any did.
+# Every level of both revisions from its sources to GDS: the 870 MHz base, then
+# the 900 MHz ECO rounds on the base layouts. Then the sign-off command with its
+# release bars on every level of both revisions, partitions first, and the
+# project's own checks of each revision. Every step runs; the target fails at
+# the end if any did.
 signoff:
 	@failed=""; \
 	$(MAKE) gds views gds-spondee_scu || failed="$$failed layout"; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(RECORD) || failed="$$failed $$level"; \
+	$(MAKE) eco eco-spondee_scu || failed="$$failed eco-layout"; \
+	for config in $(LEVELS) $(addsuffix _900,$(LEVELS)); do \
+	  signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) $(RECORD) || failed="$$failed $$config"; \
 	done; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
-	$(MAKE) eco eco-spondee_scu || failed="$$failed eco-layout"; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$${level}_900.toml -j $(SIGNOFF_JOBS) $(RECORD) || failed="$$failed $${level}_900"; \
-	done; \
 	$(MAKE) own-checks-eco || failed="$$failed own-checks-eco"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
