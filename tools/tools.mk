@@ -21,3 +21,7 @@ SIM_PARAM   = -G
 
 # Equivalence
 EQCHECK    := eqcheck
+
+# Static timing (OpenSTA), one session a corner
+STA        := sta
+STA_RUN     = $(STA) -threads 1 -no_init -no_splash -exit
