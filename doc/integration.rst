@@ -45,6 +45,93 @@ own, so the cluster must not add one either. The AXI4-Lite signals are timed
 against the divided clock, with a whole AXI period between the launching and
 the sampling edge.
 
+2.1 Clock Tree
+--------------
+
+The top's clock tree runs from ``clk`` to the top's own registers and to the
+clock pins of the five partitions. Each partition pin is a sink whose
+insertion delay is the late end of the partition's own tree, as its timing
+view gives it (``max_clock_tree_path``). The tree builder balances the
+partitions on that late end, which leaves their registers early against the
+top's own. The flow therefore puts a buffer ahead of each partition clock pin
+whose registers arrive more than 25 ps before the top's mean at SS, and two
+were added, ahead of ``u_bank1`` and ``u_bank2``. The 900 MHz ECO round held
+every clock buffer, gate and net, so both revisions have the same tree.
+
+The following table gives the insertion delay from ``clk`` to the registers of
+each level, midway between the early and the late arrival with 5% OCV. The
+figure of a partition is the arrival at its clock pin plus the delay of its
+own tree from its view, at the slew of that pin. The last two columns give
+the late end of each view's tree as the tree stage read it, which is the
+latency that the tree was built against. The ECO revision keeps the tree that
+was built against the base views, and its own views change that late end by
+0.1 ps at most.
+
+====================  ========  ========  ========  ========  ==========  ==========
+Registers             870 MHz   900 MHz   870 MHz   900 MHz   Built       Built
+                      at SS     at SS     at FF     at FF     against SS  against FF
+====================  ========  ========  ========  ========  ==========  ==========
+top's own, mean       371.3 ps  371.3 ps  217.9 ps  217.9 ps  n/a         n/a
+``u_bank0``           359.9 ps  359.9 ps  212.2 ps  212.3 ps  238.3 ps    135.6 ps
+``u_bank1``           374.5 ps  374.5 ps  218.2 ps  218.3 ps  234.5 ps    133.3 ps
+``u_bank2``           376.4 ps  376.4 ps  215.1 ps  215.1 ps  234.4 ps    133.3 ps
+``u_bank3``           357.6 ps  357.6 ps  207.8 ps  207.8 ps  237.6 ps    135.2 ps
+``u_dist``            391.0 ps  391.0 ps  232.4 ps  232.4 ps  207.9 ps    127.8 ps
+====================  ========  ========  ========  ========  ==========  ==========
+
+These figures are taken with the constraints' driving cell on ``clk``. The
+top's timing views are written without it, and there the mean at the top's
+own registers at SS is 342.8 ps. The ``clk`` arcs of those views give the
+tree's delay at the slew that the chip delivers.
+
+The following table gives the skew across the hierarchy, over the top's own
+registers and every partition's. The first three rows compare the partitions'
+figures above with the top's own mean. The last two give the worst skew
+between two registers joined by a path, as the timer reports it with the
+partitions' own trees included and with the clock uncertainty and the common
+path pessimism removal counted. The worst setup skew at SS lies inside the
+top, between ``u_csr.cycle_event`` and the clock gate ``u_csr.u_counter_gate``,
+and differs between the revisions only by their setup uncertainty (35 ps and
+34 ps). The worst setup skew at FF runs from ``u_dist`` to ``u_bank3``, and
+the worst hold skew at both corners from ``u_bank3`` to ``u_dist``.
+
+=============================================  ========  ========  ========  ========
+Skew                                           870 MHz   870 MHz   900 MHz   900 MHz
+                                               at SS     at FF     at SS     at FF
+=============================================  ========  ========  ========  ========
+Earliest partition against the top's mean      -13.8 ps  -10.1 ps  -13.8 ps  -10.1 ps
+(``u_bank3``)
+Latest partition against the top's mean        +19.7 ps  +14.5 ps  +19.7 ps  +14.5 ps
+(``u_dist``)
+Spread of the means                            33.5 ps   24.6 ps   33.5 ps   24.6 ps
+Worst setup skew                               139.4 ps  94.8 ps   138.4 ps  93.8 ps
+Worst hold skew                                -99.7 ps  -67.8 ps  -99.7 ps  -67.8 ps
+=============================================  ========  ========  ========  ========
+
+The figures come from the top's clock report
+(``flow/lib/top_clock_report.tcl``), which the flow writes at the tree,
+routing and finish stages and at the end of the ECO round, there on the final
+ECO database after its extraction. The routing and finish stages give the
+same figures, and the clean rebuild of commit f9e0f75 (``make signoff``)
+wrote all three reports again byte for byte. The following table gives the
+run behind each figure.
+
+==================  =============================  ==========================================  ========
+Figures             Make rule                      Report and log, in ``build/``               Commit
+==================  =============================  ==========================================  ========
+870 MHz             ``finish-spondee_scu``         ``spondee_scu/reports/``                    b471d6c
+                                                   ``7_finish_partition_clocks.rpt``,
+                                                   ``spondee_scu/7_finish.log``
+900 MHz             ``eco-round-spondee_scu``      ``eco/spondee_scu/reports/``                201b18f
+                                                   ``eco_partition_clocks.rpt``,
+                                                   ``eco/spondee_scu/eco.log``
+Built against       ``cts-spondee_scu``            ``spondee_scu/reports/``                    b471d6c
+                                                   ``5_cts_partition_clocks.rpt``,
+                                                   ``spondee_scu/5_cts.log``
+Mean without the    ``views-spondee_scu``,         ``spondee_scu/views/SS.log``,               b471d6c,
+driving cell        ``eco-views-spondee_scu``      ``eco/spondee_scu/views/SS.log``            201b18f
+==================  =============================  ==========================================  ========
+
 
 3 Resets
 ========
