@@ -206,6 +206,53 @@ the watermark ports have the largest share. ``ret_ready`` reaches the bank's
 retire register with no register of its own, so the slice must deliver it
 within the budget above.
 
+5.1 Partition Budgets
+---------------------
+
+The ports of the partitions have budgets of their own inside the block, each
+a share of the period counted from the mean clock arrival at the partition's
+own registers. Every partition port but ``ret_ready`` is registered at the
+partition boundary, and 70% of the period lies outside it, in the top's wires
+and the other partition. ``ret_ready`` enables the bank's retire register with
+no register of its own. The top leaves it 60% of the period inside the block,
+of which the wire from the east edge takes 5%, so 45% lies outside the bank.
+In scan shift every port has 70% of the 10 ns scan period outside. Hold is
+checked with no delay outside. The following table gives each port group with
+its shares and its budgets, outside / inside, the outside budget rounded up
+to a whole picosecond.
+
+============  =================================================  =====  =======  ======  =================  =================
+Partition     Ports                                              Mode   Outside  Inside  870 MHz            900 MHz
+============  =================================================  =====  =======  ======  =================  =================
+``scu_bank``  ``elem_*`` in, ``elem_credit`` out                 func   70%      30%     805 / 344 ps       778 / 333 ps
+``scu_bank``  ``probe_*`` in and out                             func   70%      30%     805 / 344 ps       778 / 333 ps
+``scu_bank``  ``ret_valid``, ``ret_addr``, ``ret_data``,         func   70%      30%     805 / 344 ps       778 / 333 ps
+              ``ret_mask`` out
+``scu_bank``  ``ret_ready`` in                                   func   45%      55%     518 / 631 ps       500 / 611 ps
+``scu_bank``  ``wm_commit_valid``, ``wm_commit`` in,             func   70%      30%     805 / 344 ps       778 / 333 ps
+              ``wm_drained`` out
+``scu_bank``  ``rst_n``, ``scan_en``, ``scan_in``,                func   70%      30%     805 / 344 ps       778 / 333 ps
+              ``test_mode`` in, ``scan_out`` out
+``scu_dist``  ``elem_valid``, ``elem_addr``, ``elem_data``,      func   70%      30%     805 / 344 ps       778 / 333 ps
+              ``elem_mask``, ``elem_seq``, ``elem_idx`` in,
+              ``elem_ready`` out
+``scu_dist``  ``elem_bank_*`` out, ``elem_bank_credit`` in       func   70%      30%     805 / 344 ps       778 / 333 ps
+``scu_dist``  ``probe_valid``, ``probe_addr``, ``probe_mask``    func   70%      30%     805 / 344 ps       778 / 333 ps
+              in, ``probe_ready``, ``probe_resp_*`` out
+``scu_dist``  ``probe_bank_*`` out, ``probe_bank_resp_*`` in     func   70%      30%     805 / 344 ps       778 / 333 ps
+``scu_dist``  ``rst_n``, ``scan_en``, ``scan_in``,                func   70%      30%     805 / 344 ps       778 / 333 ps
+              ``test_mode`` in, ``scan_out`` out
+both          every port but ``clk``, in and out                 shift  70%      30%     7,000 / 3,000 ps   7,000 / 3,000 ps
+============  =================================================  =====  =======  ======  =================  =================
+
+The functional shares come from ``constraints/scu_bank.sdc`` and
+``constraints/scu_dist.sdc``, the shift shares from their ``.shift.sdc`` twins,
+and the 900 MHz constraints in ``constraints/eco/`` read these files with the
+core period set to 1,111.1 ps. The sign-off configurations are
+``signoff/scu_bank.toml``, ``signoff/scu_dist.toml`` and their ``_900``
+twins, which hold the same shares by mode. The ECO revision needed no
+re-split of these budgets.
+
 
 6 Pins and Layers
 =================
