@@ -276,18 +276,61 @@ section 7.
 ================
 
 One third of the M7 tracks over the whole block is kept free for the cluster's
-refill buses that cross it. The block blocks them as routing obstructions in
-vertical stripes 4.8 um wide on a 14.4 um pitch, each covering 75 of every 225
-M7 tracks, over the full height of the die. There are 17 stripes, centred on the
-die, covering 34.3% of its width, and the first starts about 1.4 um from the
-west edge. Each stripe edge lies half a track from the nearest M7 track, so a
-stripe covers whole tracks. The block's own M7 wires and supply straps use only
-the tracks between the stripes. In the block's own layout database the stripes
-are routing obstructions, which keep its router out of them. The top's LEF
-shows the reverse: M7 is blocked over every column between the stripes, and the
-stripes themselves are left open, so that the chip's router can place the
-refill buses there and nowhere else on M7. Below M7 the LEF blocks every
-layer over the whole die.
+refill buses that cross it, in vertical stripes over the full height of the
+die. The block's own M7 wires and supply straps use only the tracks between
+the stripes. In the block's own layout database the stripes are routing
+obstructions, which keep its router out of them. The top's LEF shows the
+reverse: M7 is blocked over every column outside the stripes, and the stripes
+themselves are left open, so that the chip's router can place the refill
+buses there and nowhere else on M7. The following table gives the figures of
+the reservation. The floorplan script sets them, and the layout database and
+the built LEF of both revisions agree with it.
+
+=========================  ======================================================
+Figure                     Value
+=========================  ======================================================
+Stripes                    17, from the bottom of the die to its top (0 to 258 um)
+Width                      4.8 um, 75 M7 tracks
+Pitch                      14.4 um, 225 M7 tracks
+First stripe               1.392 um to 6.192 um from the west edge
+Last stripe                231.792 um to 236.592 um, 1.408 um from the east edge
+Share of the width         34.3%, 81.6 of 238 um
+Share of the M7 tracks     34.3%, 1,275 of 3,719
+Tracks per stripe          75 whole tracks, each edge half a track (32 nm) from the
+                           nearest one
+Blocked in the LEF         M1 to M6 and the threshold implant layers over the
+                           whole die, M7 over the 18 columns outside the stripes,
+                           nothing above M7
+=========================  ======================================================
+
+The stripe count follows from the die width. The 17 stripes on their pitch
+span 235.2 um, which is centred on the 238 um die and then moved 8 nm west, so
+that the first edge lies halfway between two M7 tracks. The M7 tracks run
+vertically from x = 0.016 um on a 0.064 um pitch, numbered from 0 there. The
+following table gives the x range of each stripe and the tracks that it
+holds.
+
+======  ===========  ===========  ============  ===========  ===========
+Stripe  West edge    East edge    M7 tracks     First track  Last track
+======  ===========  ===========  ============  ===========  ===========
+0       1.392 um     6.192 um     22 to 96      1.424 um     6.160 um
+1       15.792 um    20.592 um    247 to 321    15.824 um    20.560 um
+2       30.192 um    34.992 um    472 to 546    30.224 um    34.960 um
+3       44.592 um    49.392 um    697 to 771    44.624 um    49.360 um
+4       58.992 um    63.792 um    922 to 996    59.024 um    63.760 um
+5       73.392 um    78.192 um    1147 to 1221  73.424 um    78.160 um
+6       87.792 um    92.592 um    1372 to 1446  87.824 um    92.560 um
+7       102.192 um   106.992 um   1597 to 1671  102.224 um   106.960 um
+8       116.592 um   121.392 um   1822 to 1896  116.624 um   121.360 um
+9       130.992 um   135.792 um   2047 to 2121  131.024 um   135.760 um
+10      145.392 um   150.192 um   2272 to 2346  145.424 um   150.160 um
+11      159.792 um   164.592 um   2497 to 2571  159.824 um   164.560 um
+12      174.192 um   178.992 um   2722 to 2796  174.224 um   178.960 um
+13      188.592 um   193.392 um   2947 to 3021  188.624 um   193.360 um
+14      202.992 um   207.792 um   3172 to 3246  203.024 um   207.760 um
+15      217.392 um   222.192 um   3397 to 3471  217.424 um   222.160 um
+16      231.792 um   236.592 um   3622 to 3696  231.824 um   236.560 um
+======  ===========  ===========  ============  ===========  ===========
 
 
 8 Supply and IR Drop
