@@ -337,18 +337,76 @@ Stripe  West edge    East edge    M7 tracks     First track  Last track
 ====================
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at the SS corner.
-Its supply pins are the M7 straps of the top's grid, one VDD and one VSS strap
-of 0.544 um in the middle of each gap between the reserved stripes, and the
-chip joins them from M8. Inside, the M7 straps feed the
-partitions' M6 supply pins, and the partitions carry the supply down through
-M5 and M6 straps to the M1 rails. The SRAMs' M4 supply pins are joined by M5
-straps.
+Its supply pins are the M7 straps of the top's grid, and the chip joins them
+from M8. Inside, the M7 straps feed the partitions' M6 supply pins, and the
+partitions carry the supply down through M5 and M6 straps to the M1 rails.
+The SRAMs' M4 supply pins are joined by M5 straps.
+
+8.1 Supply Pins
+---------------
+
+The following table gives the supply pins of the top's LEF, which are the same
+in both revisions. The x figures are the west edges of the straps.
+
+=====  =====  ========  =====  ========================================  ==========================
+Net    Layer  Width     Count  x                                         y
+=====  =====  ========  =====  ========================================  ==========================
+VDD    M7     0.544 um  16     10.992 um to 226.992 um, 14.4 um pitch    0.531 um to 257.319 um
+VSS    M7     0.544 um  16     9.904 um to 225.904 um, 14.4 um pitch     0.531 um to 257.319 um
+VDD    M7     0.160 um  2      0.640 um (west), 236.928 um (east)        44.109 um to 217.581 um
+                                                                         (west), 0.909 um to
+                                                                         257.319 um (east)
+VSS    M7     0.160 um  2      0.896 um (west), 237.184 um (east)        as for VDD
+=====  =====  ========  =====  ========================================  ==========================
+
+Each wide VSS and VDD pair lies in one of the 16 gaps between the reserved
+stripes, VSS to the west, 0.544 um apart. The pair stands 0.272 um west of
+the middle of its gap, 3.712 um from the stripe to its west and 4.256 um from
+the one to its east. The narrow straps lie in the blocked columns at the west
+and east edges, over the rows between the partitions and the die edge, where
+the grid generator added them. The LEF's M7 obstruction covers the supply
+pins too, and the chip joins them by vias from M8.
+
+8.2 Static IR Drop
+------------------
 
 Static IR drop inside the block is at most 3% of the supply per rail, 18.9 mV,
-counted from the M7 pins. It is shared as 2% (12.6 mV) in the top's grid and 1%
-(6.3 mV) inside each partition, because the drops of the levels add. The drop in
-the chip's grid above M7 is outside this budget. Each of the eight SRAMs is
-taken at 3 mW.
+counted from the M7 pins. It is shared as 2% (12.6 mV) in the top's grid and
+1% (6.3 mV) inside each partition, because the drops of the levels add. The
+drop in the chip's grid above M7 is outside this budget. The sign-off
+command measures each level from ideal supplies at its own pins, and the
+project's target check (``scripts/targets.py``) adds each partition's drop to
+the top's. The following table gives the shares and the measured drops of
+both revisions, VDD / VSS, with the commit of the layout flow that made each
+level's layout.
+
+=====================  =====  =======  ================  ================  ==================
+Level                  Share  Limit    870 MHz           900 MHz           Layouts
+=====================  =====  =======  ================  ================  ==================
+``spondee_scu``        2%     12.6 mV  1.703% / 1.777%   1.742% / 1.818%   b471d6c, 201b18f
+``scu_bank``           1%     6.3 mV   0.397% / 0.413%   0.406% / 0.422%   9054ad3, 7ab8c25
+``scu_dist``           1%     6.3 mV   0.116% / 0.116%   0.120% / 0.120%   9054ad3, 7ab8c25
+bank and top, summed   3%     18.9 mV  2.100% / 2.190%   2.148% / 2.240%
+distribution and top,  3%     18.9 mV  1.819% / 1.893%   1.862% / 1.938%
+summed
+=====================  =====  =======  ================  ================  ==================
+
+The level figures are the sign-off command's ``ir`` check in each
+configuration's report (``build/signoff/CONFIG/report.json``), from the
+recorded sign-off runs of ``signoff/LEVEL.toml`` and ``signoff/LEVEL_900.toml``
+on those layouts. The sums are those of ``make own-checks``
+(``build/checks/targets.rpt``) and ``make own-checks-eco``
+(``build/checks/eco/targets.rpt``), which read the same reports. The clean
+rebuild of commit f9e0f75 (``make signoff``) gave every figure again. The
+worst point inside a bank lies at its data SRAM, 2.89 mV on VSS at 870 MHz
+and 2.95 mV at 900 MHz, and the worst point of the top's grid at ``u_bank0``,
+12.4 mV and 12.7 mV.
+
+The drop analysis takes each SRAM at the power of its typical view in the
+testbench's workload with the 3 mW of the sign-off configuration added, 7.87
+mW and 7.83 mW for a bank's data and tag SRAM at 870 MHz, and 8.03 mW and 7.99
+mW at 900 MHz. The top takes each partition at the power of its own run, which
+includes these. The drops rest on that estimate (section 10).
 
 
 9 Hand-Off Views
