@@ -447,11 +447,58 @@ with the ECO scripts of the 900 MHz revision.
 The following figures rest on estimates and are marked as such wherever they
 are quoted:
 
-- Every timing figure on an SRAM path, because the kit gives the SRAM a typical
-  Liberty view only. It is timed at every corner with that view and a derate of
-  10%.
-- The SRAM power of 3 mW each, and the IR drop figures that use it.
 - Cell counts, areas and chain lengths until the first synthesis and scan
   stitching replace them.
-- The port budgets of the partitions (30% inside, 70% outside), which the first
-  full pass may re-split once.
+- Every figure that rests on the SRAM's typical view, as given below.
+
+The kit gives the SRAM (``fakeregfile_128x64``) a typical Liberty view only.
+The bank times it at SS, TT and FF with that view, and the constraints derate
+its cell delays by 10% (0.90 early, 1.10 late), twice the OCV of the other
+cells, to cover the corners that it lacks. Its power has no corner
+either, and the sign-off configurations add 3 mW to each SRAM. The following
+table gives the figures that rest on that view, for both revisions, with how
+each is covered and where it is quoted.
+
+================================  ================  ================  ================  ==================
+Figure                            870 MHz           900 MHz           Cover             Quoted in
+================================  ================  ================  ================  ==================
+Worst setup on an SRAM path at    +66.1 ps          +47.7 ps          10% derate on     this section
+SS, from the tag SRAM's read                                          both SRAMs
+data to the data SRAM's read
+address
+Worst setup on an SRAM path at    +428.4 ps         +391.1 ps         10% derate on     this section
+FF, between the same SRAMs                                            both SRAMs
+Worst hold into an SRAM input at  +24.4 ps          +24.4 ps          10% derate, 6 ps  this section
+FF (``waddr_in``)                                                     routed hold
+                                                                      margin
+Hold repair on the SRAM inputs    138 of the 288    unchanged, the    10% derate, 6 ps  this section
+                                  input pins of a   round added no    routed hold
+                                  bank's two SRAMs  hold cell in the  margin
+                                  behind 145 hold   bank
+                                  cells
+SRAM power in the workload        7.87 and 7.83 mW  8.03 and 7.99 mW  3 mW added to     section 8.2
+(data, tag)                                                           each SRAM
+Bank power                        19.65 mW, of it   20.11 mW, of it   3 mW added to     run records of the
+                                  15.70 mW in the   16.02 mW in the   each SRAM         sign-off runs
+                                  SRAMs             SRAMs
+Static drop inside a bank, VSS    0.413%, worst at  0.422%, worst at  3 mW added to     section 8.2,
+                                  the data SRAM     the data SRAM     each SRAM         README
+Summed drop, bank and top, VSS    2.190%            2.240%            3 mW added to     section 8.2,
+                                                                      each SRAM         README
+Arcs of the partitions' views     none              none              not needed        this section
+through an SRAM
+================================  ================  ================  ================  ==================
+
+The timing figures come from the sign-off command's timing check of each
+bank configuration in the clean rebuild of commit f9e0f75, in functional mode,
+and the power figures from its power check in the same runs. The hold cells
+were counted in the bank's final netlist, ahead of the SRAM input pins. The
+900 MHz round changed ten of the bank's cells and added none.
+
+No arc of the partitions' timing views passes through an SRAM. Every bank
+input but ``ret_ready`` ends at a boundary register, ``ret_ready`` ends at the
+retire registers and the retire output clock gate, and every bank output is
+driven by a register, as traced in the final netlists of both revisions. The
+``minimum_period`` of the bank views' ``clk`` pin at SS (1,106.9 ps at 870 MHz,
+1,089.8 ps at 900 MHz) matches the period less the slack of the allocator
+loop in the flow's own timing (42.5 ps and 21.3 ps), not an SRAM path.
