@@ -9,8 +9,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---------------------------------------------------------------- M7 straps
-# One VDD and VSS pair in the middle of each gap between the reserved
-# stripes, which the floorplan has already laid down as obstructions
+# One VDD and VSS pair in each gap between the reserved stripes, which the
+# floorplan has already laid down as obstructions. The offset is reckoned as
+# the pair's west edge, but the grid generator centres the first strap on it,
+# so each pair sits half a strap width (0.272 um) west of the gap's middle.
 set block  [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set reserved {}
