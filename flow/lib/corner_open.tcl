@@ -1,0 +1,34 @@
+# ============================================================================
+# corner_open.tcl : final netlist and parasitics at one corner
+# ============================================================================
+
+set level    $::env(LEVEL)
+set corner   $::env(CORNER)
+set layout   $::env(LAYOUT_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+source flow/$level/setup.tcl
+
+# ---------------------------------------------------------------- libraries
+# One corner a session, since the timer mixes corners when several are
+# loaded. The first release of each view is read, as in the flow, and the
+# SRAM's typical view stands at every corner. At the top the partitions are
+# macros, timed by the views written from their own final layouts.
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    set views [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
+    read_liberty [lindex $views 0]
+  }
+}
+foreach macro $macro_cells {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+foreach partition $partition_cells {
+  read_liberty $::env(PARTITION_BUILD)/$partition/views/${partition}_$corner.lib
+}
+
+# ---------------------------------------------------------------- netlist and parasitics
+# The flow extracts one RC set, so every corner reads the same SPEF
+read_verilog $layout/$level.v
+link_design $top_module
+read_spef $layout/$level.spef
