@@ -18,6 +18,8 @@ help:
 	@echo "make signoff-ci     sign-off checks that CI runs (lock, design, bench, mutants, coverage)"
 	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF and SDC of every level"
 	@echo "make views-LEVEL    abstract and timing views of LEVEL's final layout"
+	@echo "make handoff-sdc    constraints per mode and corner that read without the sign-off installation"
+	@echo "make check-handoff-sdc  those constraints timed against the source constraints"
 	@echo "make eco            900 MHz timing ECO of the partitions: layout, GDS and views"
 	@echo "make eco-LEVEL      the ECO of one level (scu_bank, scu_dist or spondee_scu)"
 	@echo "make signoff        both revisions from a clean build to GDS, sign-off with release bars, own checks"
@@ -29,6 +31,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/eco.mk
 -include flow/spondee_scu.mk
+-include flow/handoff_sdc.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk
 
@@ -57,10 +60,11 @@ signoff:
 # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level, for the
 # 870 MHz base in build/handoff/base and the 900 MHz ECO revision in
 # build/handoff/900, which also holds the ECO scripts. The ECO's constraints
-# read the base's, so both sets are copied side by side.
+# read the base's, so both sets are copied side by side. The standalone
+# constraints of each mode and corner go beside them.
 HANDOFF := $(BUILD)/handoff
 
-handoff: gds views gds-spondee_scu views-spondee_scu eco eco-spondee_scu
+handoff: gds views gds-spondee_scu views-spondee_scu eco eco-spondee_scu handoff-sdc
 	@for revision in base 900; do \
 	  if [ $$revision = base ]; then from=$(BUILD); else from=$(BUILD)/eco; fi; \
 	  for level in $(LEVELS); do \
@@ -73,6 +77,8 @@ handoff: gds views gds-spondee_scu views-spondee_scu eco eco-spondee_scu
 	    if [ $$revision = 900 ]; then \
 	      mkdir -p $$to/constraints/eco && cp constraints/eco/$$level.*sdc $$to/constraints/eco/ || exit 1; \
 	    fi; \
+	    mkdir -p $$to/constraints_standalone; \
+	    cp $(HANDOFF_SDC)/$$revision/$$level/$$level.*.sdc $$to/constraints_standalone/ || exit 1; \
 	  done; \
 	done
 	@mkdir -p $(HANDOFF)/900/scripts

@@ -1,0 +1,108 @@
+# ============================================================================
+# handoff_sdc.mk : standalone hand-off constraints and their comparison
+# ============================================================================
+
+BUILD               ?= build
+HANDOFF_SDC         := $(BUILD)/handoff-sdc
+HANDOFF_SDC_LEVELS  := scu_bank scu_dist spondee_scu
+HANDOFF_SDC_MODES   := func shift
+HANDOFF_SDC_CORNERS := SS FF
+HANDOFF_SDC_LIMIT   := 1.0
+SIGNOFF_SDC_TCL     := /opt/signoff/sdc.tcl
+
+# Layouts, partition views and constraints of each revision
+HANDOFF_SDC_REVISIONS := base 900
+HANDOFF_LAYOUTS_base  := $(BUILD)
+HANDOFF_LAYOUTS_900   := $(BUILD)/eco
+HANDOFF_SOURCE_base   := constraints
+HANDOFF_SOURCE_900    := constraints/eco
+
+.PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-bad handoff-sdc-force
+
+handoff-sdc-force:
+
+# ---------------------------------------------------------------- writing
+# One file per revision, level, mode and corner, in
+# build/handoff-sdc/REVISION/LEVEL/LEVEL.MODE.CORNER.sdc. A level's files are
+# written again when the content of their inputs changes: the source
+# constraints, the sign-off installation's budget procedures, the final
+# netlist and SPEF, and at the top the partitions' views. The layouts and
+# views are in the checksums but are no prerequisites, so that no rule here
+# starts the layout flow.
+define handoff_sdc_level
+HANDOFF_SDC_INPUTS_$(1)_$(2) := flow/lib/handoff_sdc.tcl flow/lib/corner_open.tcl flow/$(2)/setup.tcl \
+  constraints/scu_common.sdc $(wildcard constraints/$(2).*sdc) \
+  $(if $(filter 900,$(1)),$(wildcard constraints/eco/$(2).*sdc)) $(SIGNOFF_SDC_TCL) \
+  $(addprefix $(HANDOFF_LAYOUTS_$(1))/$(2)/final/$(2).,v spef) \
+  $(if $(filter spondee_scu,$(2)),$(foreach part,scu_bank scu_dist,$(foreach corner,$(HANDOFF_SDC_CORNERS), \
+    $(HANDOFF_LAYOUTS_$(1))/$(part)/views/$(part)_$(corner).lib)))
+
+$(HANDOFF_SDC)/$(1)/$(2)/inputs.sum: handoff-sdc-force
+	@mkdir -p $$(@D)
+	@sha256sum $$(HANDOFF_SDC_INPUTS_$(1)_$(2)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(eval $(call handoff_sdc_file,$(1),$(2),$(mode),$(corner)))))
+
+HANDOFF_SDC_FILES += $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(HANDOFF_SDC)/$(1)/$(2)/$(2).$(mode).$(corner).sdc))
+endef
+
+# $(call handoff_sdc_file,REVISION,LEVEL,MODE,CORNER)
+define handoff_sdc_file
+$(HANDOFF_SDC)/$(1)/$(2)/$(2).$(3).$(4).sdc: $(HANDOFF_SDC)/$(1)/$(2)/inputs.sum
+	@LEVEL=$(2) MODE=$(3) CORNER=$(4) LAYOUT_DIR=$(HANDOFF_LAYOUTS_$(1))/$(2)/final \
+	  PARTITION_BUILD=$(HANDOFF_LAYOUTS_$(1)) SOURCE_SDC=$(HANDOFF_SOURCE_$(1))/$(2).$(3).sdc OUT_SDC=$$@ \
+	  $(STA_RUN) flow/lib/handoff_sdc.tcl > $$(@:.sdc=.log) 2>&1 \
+	  || { rm -f $$@; grep -h -B2 -A10 "^Error" $$(@:.sdc=.log) | head -20; exit 1; }; \
+	grep -h "^$(2) handoff-sdc" $$(@:.sdc=.log) | sed "s/^/$(1) /"
+endef
+
+HANDOFF_SDC_FILES :=
+$(foreach revision,$(HANDOFF_SDC_REVISIONS),$(foreach level,$(HANDOFF_SDC_LEVELS),\
+  $(eval $(call handoff_sdc_level,$(revision),$(level)))))
+
+handoff-sdc: $(HANDOFF_SDC_FILES)
+
+# ---------------------------------------------------------------- comparison
+# Every file timed against its source constraints on the same final netlist
+# and SPEF, one corner a session, into build/handoff-sdc/compare.txt
+# $(call handoff_sdc_row,REVISION,LEVEL,MODE,CORNER,STANDALONE FILE)
+handoff_sdc_row = {$(2) $(1) $(3) $(4) $(HANDOFF_SOURCE_$(1))/$(2).$(3).sdc $(5) \
+  $(HANDOFF_LAYOUTS_$(1))/$(2)/final $(HANDOFF_LAYOUTS_$(1))}
+
+HANDOFF_SDC_ROWS := $(foreach revision,$(HANDOFF_SDC_REVISIONS),$(foreach level,$(HANDOFF_SDC_LEVELS),\
+  $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(call handoff_sdc_row,$(revision),$(level),$(mode),$(corner),$(HANDOFF_SDC)/$(revision)/$(level)/$(level).$(mode).$(corner).sdc)))))
+
+# $(call handoff_sdc_compare,ROWS,FOLDER,TABLE)
+define handoff_sdc_compare
+COMPARE_ROWS="$(1)" COMPARE_DIR=$(2) COMPARE_TABLE=$(3) COMPARE_RUN="$(STA_RUN)" \
+  COMPARE_JOBS=$(THREADS) COMPARE_LIMIT=$(HANDOFF_SDC_LIMIT) $(STA_RUN) scripts/handoff_sdc_compare.tcl
+endef
+
+check-handoff-sdc: $(HANDOFF_SDC_FILES)
+	@rm -rf $(HANDOFF_SDC)/compare
+	@$(call handoff_sdc_compare,$(HANDOFF_SDC_ROWS),$(HANDOFF_SDC)/compare,$(HANDOFF_SDC)/compare.txt)
+
+# Each case edits a copy of one generated file, named by its path under
+# build/handoff-sdc; the comparison must fail on the port that the case names
+HANDOFF_SDC_CASES := $(wildcard tests/cases/handoff_sdc_bad_*.sed)
+
+check-handoff-sdc-bad: $(HANDOFF_SDC_FILES)
+	@for case in $(HANDOFF_SDC_CASES); do \
+	  file=$$(sed -n 's/^# file: //p' $$case); item=$$(sed -n 's/^# fails: //p' $$case); \
+	  revision=$${file%%/*}; name=$$(basename $$file .sdc); level=$${name%%.*}; \
+	  mode=$$(echo $$name | cut -d. -f2); corner=$$(echo $$name | cut -d. -f3); \
+	  folder=$(HANDOFF_SDC)/bad/$$(basename $$case .sed); rm -rf $$folder; mkdir -p $$folder; \
+	  test -f $(HANDOFF_SDC)/$$file || { echo "$$case: no file $(HANDOFF_SDC)/$$file"; exit 1; }; \
+	  sed -f $$case $(HANDOFF_SDC)/$$file > $$folder/$$name.sdc; \
+	  cmp -s $(HANDOFF_SDC)/$$file $$folder/$$name.sdc && { echo "$$case: changed nothing in $$file"; exit 1; }; \
+	  case $$revision in base) layouts=$(HANDOFF_LAYOUTS_base); source=$(HANDOFF_SOURCE_base);; \
+	    *) layouts=$(HANDOFF_LAYOUTS_900); source=$(HANDOFF_SOURCE_900);; esac; \
+	  row="{$$level $$revision $$mode $$corner $$source/$$level.$$mode.sdc $$folder/$$name.sdc $$layouts/$$level/final $$layouts}"; \
+	  if $(call handoff_sdc_compare,$$row,$$folder,$$folder/compare.txt) > $$folder/run.log 2>&1; then \
+	    echo "$$case: the comparison passed a bad file"; exit 1; fi; \
+	  grep "through port $$item differs" $$folder/compare.txt || { echo "$$case: $$item did not fail"; exit 1; }; \
+	done
