@@ -412,34 +412,72 @@ includes these. The drops rest on that estimate (section 10).
 9 Hand-Off Views
 ================
 
-The Makefile builds the hand-off views of every level from a clean checkout,
-with the targets ``handoff``, ``gds`` and ``views-LEVEL``, into ``build/LEVEL/``,
-and ``handoff`` gathers them into ``build/handoff/base/LEVEL/``. The following
-table gives them for the 870 MHz base. The 900 MHz ECO revision has the same
-set, built from its ECO database under ``build/eco/LEVEL/`` and gathered into
-``build/handoff/900/LEVEL/``, with its constraints in ``constraints/eco/`` and
-the ECO scripts in ``build/handoff/900/scripts/``.
+``make handoff`` builds the views of every level of both revisions and gathers
+each level's into ``build/handoff/REVISION/LEVEL/``, where REVISION is ``base``
+for the 870 MHz base and ``900`` for the 900 MHz ECO revision. The base is
+built from ``build/LEVEL/`` and the ECO revision from ``build/eco/LEVEL/``. The
+following table gives the files of one level, with paths under its folder.
+The partitions' folders are handed off with the top's.
 
-=============  ============================================  ===================================================
-View           File                                          Content
-=============  ============================================  ===================================================
-GDS            ``final/LEVEL.gds``                           Layout, with the partitions and SRAMs merged in at
-                                                             the top
-LEF            ``views/LEVEL.lef``                           Abstract: outline, pins, supply pins and
-                                                             obstructions; at the top, M7 is left open over
-                                                             the reserved stripes (section 7)
-Liberty        ``views/LEVEL_SS.lib``, ``_TT``, ``_FF``      Timing model, one corner per file, each written in
-                                                             its own session from constraints without a
-                                                             driving cell
-Netlist        ``final/LEVEL.v``                             Verilog netlist after routing, or after the last
-                                                             ECO round
-SPEF           ``final/LEVEL.spef``                          Extracted parasitics, from the kit's one RC set
-SDC            ``constraints/LEVEL.func.sdc``, ``.shift``    Constraints of each mode, for the revision's period
-=============  ============================================  ===================================================
+=======================  ========  ========================================  ==============================================
+View                     Revision  File                                      Content
+=======================  ========  ========================================  ==============================================
+GDS                      both      ``LEVEL.gds``                             Layout, with the partitions and SRAMs merged
+                                                                             in at the top
+LEF                      both      ``LEVEL.lef``                             Abstract with outline, pins, supply pins and
+                                                                             obstructions. At the top, M7 is left open
+                                                                             over the reserved stripes (section 7).
+Liberty                  both      ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,       Timing model of one corner, written in a
+                                   ``LEVEL_FF.lib``                          session of its own from constraints without
+                                                                             a driving cell
+Netlist                  both      ``LEVEL.v``                               Verilog netlist after routing, or after the
+                                                                             ECO round
+SPEF                     both      ``LEVEL.spef``                            Extracted parasitics of the kit's one RC set,
+                                                                             which every corner reads
+Source constraints       both      ``constraints/scu_common.sdc``,           Constraints of each mode at 870 MHz. They
+                                   ``LEVEL.sdc``, ``LEVEL.func.sdc``,        read the sign-off installation and count the
+                                   ``LEVEL.shift.sdc``                       port budgets from the clock tree of the
+                                                                             layout that they are timed with.
+Source constraints       900       ``constraints/eco/LEVEL.sdc``,            The 900 MHz period, set before the base files
+                                   ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``   beside them are read
+Standalone constraints   both      ``constraints_standalone/``               Constraints of one mode and one corner that
+                                   ``LEVEL.MODE.CORNER.sdc``, with MODE      read alone (section 9.1)
+                                   ``func`` or ``shift`` and CORNER ``SS``
+                                   or ``FF``
+ECO scripts              900       ``eco.tcl``, ``top_eco.tcl``,             The ECO rounds of the partitions and the top,
+                                   ``LEVEL_eco.tcl``                         in ``build/handoff/900/scripts/`` beside the
+                                                                             levels' folders
+=======================  ========  ========================================  ==============================================
 
-The partitions' views are built on the way and are handed off with the top's,
-with the ECO scripts of the 900 MHz revision.
+9.1 Standalone Constraints
+--------------------------
 
+The source constraints cannot be read without the sign-off installation,
+because each port budget counts from the clock arrival at one register of the
+layout, which the installation's procedures look up in the timer once the
+clock tree is built. ``make handoff-sdc`` therefore writes constraints that
+read alone, one file for each level, revision, mode and corner, into
+``build/handoff-sdc/REVISION/LEVEL/``. The script ``flow/lib/handoff_sdc.tcl``
+reads the level's final netlist and SPEF at one corner in OpenSTA, with the
+partitions' views of that corner at the top, and reads the source constraints
+as sign-off does after the tree. It writes their clocks (with ``axi_clk``
+generated at the top), uncertainties, derates, case values, driving cells,
+loads and exceptions, each exception with its reason. A budget that the source
+counts from a register becomes a plain delay from the ideal clock edge. The
+register's network latency at the corner is added for an input and subtracted
+for an output, early for ``-min`` and late for ``-max``, so each file holds at
+its own corner only, as a timing view takes it.
+
+``make check-handoff-sdc`` times every file against its source constraints on
+the same final netlist and SPEF, in two OpenSTA sessions with the one corner
+loaded, and writes the table ``build/handoff-sdc/compare.txt``. A row fails
+when the worst setup or hold slack, or the worst slack through any port,
+differs by more than 1 ps, or when a figure is missing. On the layouts handed
+off all 24 rows pass, and no difference exceeds 0.001 ps. The SPEF is the
+flow's and not the one that sign-off extracts, so these slacks are not the
+sign-off figures. ``make check-handoff-sdc-bad`` moves the bank's
+``ret_ready`` budget 5 ps later in one file, and the comparison fails on that
+port by 5.000 ps while both worst slacks stay the same.
 
 10 Estimates
 ============
