@@ -181,9 +181,22 @@ empty, and empty lanes may stand anywhere in a group. An edge with
 low nothing is accepted, and the load-store unit may keep, change or withdraw
 its lanes.
 
-``elem_ready`` falls when the group buffer cannot take another group. A group
-waits there until every ingress queue that it needs has room, so one bank that
-is full, or whose slice holds ``ret_ready`` low, stalls all four lanes.
+A group enters the group buffer of the distribution partition at the edge at
+which it is accepted. The buffer holds two groups, and slot 0 holds the oldest.
+The group in slot 0 leaves for the ingress queues at the first edge at which
+every ingress queue that it needs has room for all of its elements bound for
+that queue (section 9.1). The group behind it moves to slot 0 at that edge and
+can leave at the next edge at the earliest. Outside a reset of the core domain,
+``elem_ready`` is high in the cycle after an edge exactly when the group buffer
+holds at most one group after that edge. The reset rules of section 13 stand.
+One bank that is full, or whose slice holds ``ret_ready`` low, therefore stalls
+all four lanes once two groups wait for it.
+
+A lane that is not accepted is not an element of the unit. It may carry any
+value, a sequence number at or below ``wm_commit`` included, and it has no
+effect on any output except ELEM_STALL, which counts the cycles in which such a
+lane is shown (section 11.1). The rules of sections 5.2 and 6.2 and rules 1 and
+2 of section 8.1 bind only accepted elements.
 
 5.2 Order and Sending Rules
 ---------------------------
@@ -310,8 +323,25 @@ No element that is held, that is, accepted at the element ports and not yet
 accepted at its retire port, has a sequence number at or below
 ``wm_drained``. ``wm_drained`` is 0 after a reset of the core domain. Every
 other value that it takes is a value that ``wm_commit`` had at an earlier edge.
-It never moves back, except at a reset. With the retire ports ready,
-``wm_drained`` reaches the value of ``wm_commit`` in the end.
+It never moves back, except at a reset.
+
+``wm_drained`` catches up with a ``wm_commit`` that stops. Let ``wm_commit``
+be sampled at one value W at every edge from t0 on, and let t1 be the edge at
+which the retire of the last held element at or below W is accepted, or t0
+when none is held. Outside a reset of the core domain, ``wm_drained`` equals W
+from edge max(t0, t1) + 32 on, for as long as ``wm_commit`` stays at W. While
+``wm_commit`` keeps moving, a bank reports a new value only once its whole
+snapshot has retired (Spondee-SCU Specification, section 8.4), and no bound is
+given.
+
+The bound is more than twice the 12 edges that the stages take at most
+(Spondee-SCU Specification, sections 8.2 and 8.4). W reaches the input
+register of bank 3 at edge t0 + 5, the bank takes its snapshot with W at
+t0 + 6 and, with nothing held at or below W, makes W its drained watermark at
+t0 + 7. Ring stops 3 to 0 and the exit stage add five edges, so W is on
+``wm_drained`` at t0 + 12. A retire accepted at t1 clears its entry at t1 + 1,
+the bank's drained watermark reaches W at t1 + 3 at the latest, and
+``wm_drained`` at t1 + 8.
 
 
 9 Partition Interfaces
@@ -325,12 +355,25 @@ with ``elem_bank_valid`` high for one cycle, and the bank takes every element
 sent. There is no ready. The partition keeps a credit counter for each bank.
 The counter is ``ENTRIES`` after reset, falls by one for each element sent, and
 rises by one for each pulse of ``elem_bank_credit``, one cycle after the pulse
-because the pulse is registered at the input. An element is sent only while
-the counter is above 0. A send and a returned credit in the same cycle leave
-the counter unchanged. The bank pulses ``elem_credit`` for one cycle for each
-entry that it frees, at most once per cycle, and never more often than it has
-taken elements. The counter, the elements in flight to the bank, the bank's
-valid entries and the credits in flight back always sum to ``ENTRIES``.
+because the pulse is registered at the input. A send and a returned credit in
+the same cycle leave the counter unchanged. The bank pulses ``elem_credit`` for
+one cycle for each entry that it frees, at most once per cycle, and never more
+often than it has taken elements. An entry is freed at the edge after its
+retire is accepted, and its pulse is high in the cycle after that edge, so a
+retire accepted on port k at edge t raises bank k's counter at edge t + 3. The
+counter, the elements in flight to the bank, the bank's valid entries and the
+credits in flight back always sum to ``ENTRIES``.
+
+Elements wait for their bank in an ingress queue of 6 entries, one queue for
+each bank. A queue sends its head element at every edge at which it holds an
+element and its counter is above 0, and the element shows on
+``elem_bank_valid`` in the cycle after that edge. The elements of a group enter
+their queues in lane order at the edge at which the group leaves the group
+buffer (section 5.1), and can be sent from the next edge on. A queue has room
+for n elements at an edge when the elements that it holds before the edge,
+less the one that it sends at that edge, plus n come to at most 6. An entry
+sent at an edge therefore counts as free at that edge, and a full queue that
+sends one element per cycle takes one element per cycle with no bubble.
 
 9.2 Oldest Held Element
 -----------------------
@@ -474,6 +517,8 @@ Probe and pick on a bank's read port       A probe that needs the read port take
                                            did not forward and after the pick has waited four cycles running. A probe refused
                                            the port is answered retry. Retire gets the port in at least one of every five cycles.
 Element sent and credit returned, 1 cycle  Both are counted, and the counter is unchanged.
+Group moved and head sent, one queue       The sent entry counts as free at that edge (section 9.1).
+Lane shown while ``elem_ready`` is low     Not an element. Any value is allowed, and only ELEM_STALL counts it (section 5.1).
 ``wm_commit`` and insertion, same cycle    The element commits at insertion if the bank's watermark already covers it, and
                                            otherwise in the cycle in which the watermark reaches the bank.
 Retire back-pressure on one port           Other ports go on retiring. ``wm_drained`` waits for the held bank, and the lanes
