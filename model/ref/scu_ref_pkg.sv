@@ -79,7 +79,16 @@ package scu_ref_pkg;
     logic [SEQ_W-1:0] drained;
     bit               commit_visited[256];
 
+    // The value that wm_commit has held since it last changed, and the edge
+    // from which no held element is at or below it
+    logic [SEQ_W-1:0] drain_target;
+    bit               drain_target_valid;
+    longint           drain_free_since;
+    bit               drain_reached;
+    int               drain_latency_max;
+
     function new();
+      drain_latency_max = 0;
       reset();
     endfunction
 
@@ -106,6 +115,7 @@ package scu_ref_pkg;
       foreach (commit_visited[s])
         commit_visited[s] = 0;
       commit_visited[0] = 1;
+      drain_clear();
     endfunction
 
     function string describe(input element_t e);
@@ -384,6 +394,54 @@ package scu_ref_pkg;
     endfunction
 
     // ========================================================================
+    // Drain bound
+    // ========================================================================
+
+    function void drain_clear();
+      drain_target_valid = 0;
+      drain_free_since   = -1;
+      drain_reached      = 0;
+    endfunction
+
+    // While wm_commit stays at W, once every held element at or below W has
+    // retired, wm_drained equals W within limit edges. Call once per edge,
+    // after its retires and accepts and set_commit, with wm_drained as it
+    // stands after the edge before.
+    function string drain_bound_check(input logic [SEQ_W-1:0] value, input longint at, input int limit);
+      int oldest;
+      int latency;
+
+      // The target of the edges before
+      if (drain_target_valid && drain_free_since >= 0 && !drain_reached) begin
+        latency = int'(at - 1 - drain_free_since);
+        if (value == drain_target) begin
+          if (latency > drain_latency_max)
+            drain_latency_max = latency;
+          drain_reached = 1;
+        end else if (latency >= limit) begin
+          return $sformatf("wm_drained %0d, not %0d, %0d edges after wm_commit stopped there with nothing held at or below it",
+                           value, drain_target, latency);
+        end
+      end
+
+      // The value sampled at this edge
+      if (!drain_target_valid || commit != drain_target) begin
+        drain_target       = commit;
+        drain_target_valid = 1;
+        drain_free_since   = -1;
+        drain_reached      = 0;
+      end
+      oldest = oldest_held_seq();
+      if (oldest >= 0 && seq_at_or_below(SEQ_W'(oldest), drain_target)) begin
+        drain_free_since = -1;
+        drain_reached    = 0;
+      end else if (drain_free_since < 0) begin
+        drain_free_since = at;
+      end
+      return "";
+    endfunction
+
+    // ========================================================================
     // Queries
     // ========================================================================
 
@@ -406,6 +464,97 @@ package scu_ref_pkg;
         end
       end
       return best;
+    endfunction
+
+  endclass
+
+  // ==========================================================================
+  // Group buffer, ingress queues and credits
+  // ==========================================================================
+
+  typedef int bank_count_t[BANKS];
+
+  // The lanes' side of the distribution partition as the top-level ports
+  // show it. The sends are not seen at any port, so they follow from the
+  // queues and the credit counters, and the credits from the retire ports.
+  class scu_lane_model;
+
+    bank_count_t group_need[$];
+    int          queue_count[BANKS];
+    int          credit_count[BANKS];
+    bit          credit_due[BANKS][3];
+    bit          ready;
+    longint      moves_by_send[BANKS];
+
+    function new();
+      foreach (moves_by_send[k])
+        moves_by_send[k] = 0;
+      reset();
+    endfunction
+
+    function void reset();
+      group_need.delete();
+      foreach (queue_count[k]) begin
+        queue_count[k]  = 0;
+        credit_count[k] = ENTRIES;
+        foreach (credit_due[k][d])
+          credit_due[k][d] = 0;
+      end
+      ready = 1;
+    endfunction
+
+    function string describe();
+      string text;
+      text = $sformatf("%0d group(s) buffered", group_need.size());
+      foreach (queue_count[k])
+        text = {text, $sformatf(", queue %0d holds %0d with %0d credits", k, queue_count[k], credit_count[k])};
+      return text;
+    endfunction
+
+    // One edge: the group accepted at it, if any, and the retires accepted
+    // at it. Afterwards ready is elem_ready for the cycle after the edge.
+    function string step(input bit accepted, input bank_count_t need, input bit [BANKS-1:0] retired);
+      bit send[BANKS];
+      bit by_send[BANKS];
+      bit move;
+
+      // Sends, and room that counts the entry sent at the same edge
+      move = group_need.size() != 0;
+      foreach (send[k]) begin
+        send[k]  = queue_count[k] != 0 && credit_count[k] != 0;
+        by_send[k] = 0;
+        if (move) begin
+          if (queue_count[k] - int'(send[k]) + group_need[0][k] > QUEUE_DEPTH)
+            move = 0;
+          by_send[k] = queue_count[k] + group_need[0][k] > QUEUE_DEPTH;
+        end
+      end
+
+      // A retire accepted three edges ago is counted now
+      foreach (send[k]) begin
+        if (move) begin
+          queue_count[k] += group_need[0][k];
+          if (by_send[k])
+            moves_by_send[k]++;
+        end
+        queue_count[k]  -= int'(send[k]);
+        credit_count[k] += int'(credit_due[k][2]) - int'(send[k]);
+        credit_due[k][2] = credit_due[k][1];
+        credit_due[k][1] = credit_due[k][0];
+        credit_due[k][0] = retired[k];
+        if (credit_count[k] > ENTRIES)
+          return $sformatf("bank %0d returned more credits than it was sent elements", k);
+      end
+
+      if (move)
+        void'(group_need.pop_front());
+      if (accepted) begin
+        if (group_need.size() >= 2)
+          return "a group was accepted while the group buffer held two";
+        group_need.push_back(need);
+      end
+      ready = group_need.size() <= 1;
+      return "";
     endfunction
 
   endclass
