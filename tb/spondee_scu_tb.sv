@@ -15,6 +15,7 @@ module spondee_scu_tb;
 
   localparam int  LATENCY_LIMIT = 11;
   localparam int  PROBE_LATENCY = 8;
+  localparam int  DRAIN_LIMIT   = 32;
   localparam real RATE_GOAL     = 3.95;
   localparam int  LIVE_LIMIT    = 2500;
   localparam int  AXI_TIMEOUT   = 4000;
@@ -196,7 +197,8 @@ module spondee_scu_tb;
     bit                same_edge;
   } load_t;
 
-  scu_ref_model model;
+  scu_ref_model  model;
+  scu_lane_model lanes;
 
   longint cycle;
   bit     checks_on;
@@ -328,6 +330,13 @@ module spondee_scu_tb;
   // Edges at which groups were accepted
   bit     group_log_on;
   longint group_log[$];
+
+  // Lanes shown while elem_ready is low, which must never be accepted
+  bit                stray_on;
+  logic [LANES-1:0]  stray_valid;
+  logic [ADDR_W-1:0] stray_addr[LANES];
+  logic [SEQ_W-1:0]  stray_seq[LANES];
+  logic [LANES-1:0]  stray_shown;
 
   // Replay of a model-checker trace
   typedef struct {
@@ -666,6 +675,49 @@ module spondee_scu_tb;
       probe_ready_seen = 1;
   endfunction
 
+  // elem_ready against the group buffer, queues and credits that the ports
+  // imply. The lanes open at edge 3 after a reset, so the model starts empty
+  // from there.
+  function automatic void monitor_lanes();
+    string            message;
+    bank_count_t      need;
+    bit               accepted;
+    logic [BANKS-1:0] retired;
+
+    if (!rst_n || high_samples < 5) begin
+      lanes.reset();
+      return;
+    end
+    if (checks_on && elem_ready[0] !== lanes.ready)
+      fail($sformatf("elem_ready %b, expected %b with %s", elem_ready[0], lanes.ready, lanes.describe()));
+    if (checks_on && stray_shown != '0 && elem_ready[0] === 1'b1)
+      fail($sformatf("lanes %b shown for a cycle with elem_ready low were accepted", stray_shown));
+
+    foreach (need[k])
+      need[k] = 0;
+    accepted = elem_ready[0] === 1'b1 && elem_valid != '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (accepted && elem_valid[lane])
+        need[bank_of(elem_addr[lane*ADDR_W +: ADDR_W])]++;
+    end
+    for (int k = 0; k < BANKS; k++)
+      retired[k] = ret_valid[k] === 1'b1 && ret_ready[k];
+    message = lanes.step(accepted, need, retired);
+    if (checks_on && message != "")
+      fail(message);
+  endfunction
+
+  function automatic void monitor_drain_bound();
+    string message;
+    if (!checks_on || !rst_n || in_core_reset || $isunknown(wm_drained)) begin
+      model.drain_clear();
+      return;
+    end
+    message = model.drain_bound_check(wm_drained, cycle, DRAIN_LIMIT);
+    if (message != "")
+      fail(message);
+  endfunction
+
   function automatic void monitor_drained();
     string  message;
     longint step;
@@ -821,7 +873,7 @@ module spondee_scu_tb;
 
   function automatic void monitor_elements();
     group_taken = 0;
-    if (group_valid != '0 && count_enable && rst_n && elem_ready[0] !== 1'b1)
+    if (elem_valid != '0 && count_enable && rst_n && elem_ready[0] !== 1'b1)
       count_elem_stall++;
     if (group_valid == '0 || elem_ready[0] !== 1'b1)
       return;
@@ -954,9 +1006,20 @@ module spondee_scu_tb;
     bit any;
     item_t item;
 
+    group_fresh = 0;
+
+    // Stray lanes take the ports, and the group waits in the program
+    if (stray_on && !in_core_reset) begin
+      for (int k = LANES - 1; k >= 0; k--) begin
+        if (group_valid[k])
+          prog_q.push_front(group[k]);
+      end
+      group_valid = '0;
+      return;
+    end
+
     // While elem_ready is low the lanes may change: put the group back and
     // form it again, with other holes
-    group_fresh = 0;
     if (fickle && group_valid != '0 && !group_taken && !in_core_reset && $urandom_range(1) == 0) begin
       for (int k = LANES - 1; k >= 0; k--) begin
         if (group_valid[k])
@@ -1104,6 +1167,7 @@ module spondee_scu_tb;
     // Observe the edge just passed
     monitor_reset_state();
     monitor_outputs_known();
+    monitor_lanes();
     monitor_axi(axi_edge);
     if (axi_edge)
       -> axi_tick;
@@ -1114,6 +1178,7 @@ module spondee_scu_tb;
     monitor_liveness();
     if (checks_on && rst_n)
       model.set_commit(wm_commit);
+    monitor_drain_bound();
     for (int k = 0; k < BANKS; k++) begin
       if (model.held_per_bank[k] > ENTRIES)
         last_overfull_cycle = cycle;
@@ -1162,7 +1227,11 @@ module spondee_scu_tb;
       drive_commit();
     drive_retire_ready();
 
-    lanes_next = group_valid;
+    // Stray lanes only for a cycle in which elem_ready will be low
+    stray_shown = '0;
+    if (stray_on && !in_core_reset && !lanes.ready)
+      stray_shown = stray_valid;
+    lanes_next = group_valid | stray_shown;
     elem_valid <= lanes_next;
     for (int k = 0; k < LANES; k++) begin
       if (group_valid[k]) begin
@@ -1171,6 +1240,13 @@ module spondee_scu_tb;
         elem_mask[k*MASK_W +: MASK_W] <= group[k].mask;
         elem_seq[k*SEQ_W +: SEQ_W]    <= SEQ_W'(group[k].seq_abs);
         elem_idx[k*IDX_W +: IDX_W]    <= group[k].idx;
+      end
+      if (stray_shown[k]) begin
+        elem_addr[k*ADDR_W +: ADDR_W] <= stray_addr[k];
+        elem_data[k*DATA_W +: DATA_W] <= random_data();
+        elem_mask[k*MASK_W +: MASK_W] <= 8'hFF;
+        elem_seq[k*SEQ_W +: SEQ_W]    <= stray_seq[k];
+        elem_idx[k*IDX_W +: IDX_W]    <= IDX_W'(k);
       end
       if (probe_on[k]) begin
         probe_addr[k*ADDR_W +: ADDR_W] <= probe_current[k].addr;
@@ -2023,6 +2099,8 @@ module spondee_scu_tb;
 
     for (int bank = 0; bank < BANKS; bank++)
       held_upstream(bank);
+    for (int bank = 0; bank < BANKS; bank++)
+      stray_lanes(bank);
     retire_ready_all();
     check_counters(1, "back-pressure");
   endtask
@@ -2062,6 +2140,61 @@ module spondee_scu_tb;
     end
     wait_cycles(20);
     ret_mode[bank] = 0;
+    wait_empty(what);
+  endtask
+
+  // Bank k is full of uncommitted elements and the lanes have stopped. The
+  // lanes then show sequence numbers at or below wm_commit, to every bank,
+  // while wm_commit passes an instruction held in the other banks. Lanes that
+  // are never accepted must not hold wm_drained back.
+  task automatic stray_lanes(input int bank);
+    longint held_seq;
+    longint start;
+    string  what;
+
+    what = $sformatf("lanes shown behind full bank %0d", bank);
+    wait_quiet(what);
+    hold_commit = 1;
+    instr_begin();
+    for (int lane = 0; lane < LANES - 1; lane++)
+      instr_element(random_addr((bank + 1 + lane) % BANKS, 256), 8'hFF, lane, lane == 0);
+    held_seq = gen_seq_abs;
+    instr_end();
+    fill_bank(bank, ENTRIES + QUEUE_DEPTH + 4 * LANES, 256);
+    program_now();
+    wait_until_held(bank, ENTRIES + QUEUE_DEPTH, 600);
+    wait_cycles(16);
+    expect_lanes_stopped(what);
+
+    // Sequence numbers already drained
+    for (int lane = 0; lane < LANES; lane++) begin
+      stray_addr[lane] = random_addr((bank + lane) % BANKS, 256);
+      stray_seq[lane]  = SEQ_W'(commit_abs - lane);
+    end
+    stray_valid = '1;
+    stray_on    = 1;
+    wait_cycles(2 * DRAIN_LIMIT);
+
+    // wm_commit passes the held instruction, which retires
+    commit_up_to(held_seq);
+    start = cycle;
+    while (drained_abs != held_seq) begin
+      @(posedge clk);
+      if (cycle - start > 4 * DRAIN_LIMIT)
+        fail($sformatf("%s: wm_drained stays at %0d, wm_commit %0d", what, wm_drained, SEQ_W'(held_seq)));
+    end
+
+    // Other lanes and banks, at wm_commit itself, then withdrawn
+    for (int lane = 0; lane < LANES; lane++) begin
+      stray_addr[lane] = random_addr((bank + 3 * lane + 1) % BANKS, 256);
+      stray_seq[lane]  = SEQ_W'(held_seq);
+    end
+    stray_valid = 4'b1010;
+    wait_cycles(2 * DRAIN_LIMIT);
+    if (stray_shown == '0 || elem_ready[0] !== 1'b0 || model.held_per_bank[bank] < ENTRIES)
+      fail($sformatf("bench: %s were not shown while the lanes stood still", what));
+    stray_on = 0;
+    commit_cap_on = 0;
     wait_empty(what);
   endtask
 
@@ -2201,6 +2334,8 @@ module spondee_scu_tb;
       sweep_pairs(round < 2 ? 8 : 32, round);
     queue_room(4);
     queue_room(3);
+    for (int bank = 0; bank < BANKS; bank++)
+      queue_burst(bank);
     check_counters(1, "full banks");
   endtask
 
@@ -2347,6 +2482,45 @@ module spondee_scu_tb;
                        i, group_log[i] - group_log[i - 1]));
     end
     release_held(2000, "queue room");
+  endtask
+
+  // Groups all to one bank, which takes one element per cycle: first a
+  // burst of four-element groups, then groups of one to four elements
+  // behind a stall, which enter the full queue at the edge at which it sends
+  task automatic queue_burst(input int bank);
+    longint moves0;
+    int     size;
+
+    wait_quiet("before a queue burst");
+    retire_ready_all();
+    moves0 = lanes.moves_by_send[bank];
+    for (int i = 0; i < 48; i++) begin
+      instr_begin();
+      for (int lane = 0; lane < LANES; lane++)
+        instr_element(random_addr(bank, 256), random_mask(), lane, lane == 0);
+      instr_end();
+    end
+    program_now();
+    wait_empty("four-element groups to one bank");
+
+    hold_commit = 1;
+    fill_bank(bank, ENTRIES, 256);
+    program_now();
+    wait_sent("bank filled before a stall");
+    for (int i = 0; i < 48; i++) begin
+      size = (i < 16) ? 1 : 1 + i % LANES;
+      instr_begin();
+      for (int lane = 0; lane < size; lane++)
+        instr_element(random_addr(bank, 256), random_mask(), lane, lane == 0);
+      instr_end();
+    end
+    program_now();
+    wait_cycles(40);
+    hold_commit = 0;
+    wait_empty("groups behind a stall");
+    if (lanes.moves_by_send[bank] - moves0 < 16)
+      fail($sformatf("queue burst: only %0d groups of bank %0d fitted by the entry sent at their edge",
+                     lanes.moves_by_send[bank] - moves0, bank));
   endtask
 
   // Probes of elements held in each place of the distribution partition:
@@ -3259,6 +3433,7 @@ module spondee_scu_tb;
 
   initial begin
     model       = new();
+    lanes       = new();
     failed      = 0;
     checks_on   = 0;
     cycle       = 0;
@@ -3354,6 +3529,9 @@ module spondee_scu_tb;
     park_retries     = 0;
     watch_after_reset = 0;
     group_log_on     = 0;
+    stray_on         = 0;
+    stray_valid      = '0;
+    stray_shown      = '0;
     foreach (last_retire_cycle[k]) begin
       last_retire_cycle[k] = 0;
       watch_on[k]          = 0;
@@ -3401,6 +3579,10 @@ module spondee_scu_tb;
              count_outcomes[1], count_outcomes[2], total_accepted, total_retired);
     $display("%0d probe answers checked against the exact outcome of a quiet bank", exact_checked);
     $display("FIGURE probe_latency %0d", max_latency);
+    $display("wm_drained met a stopped wm_commit at most %0d edges after its last retire, limit %0d",
+             model.drain_latency_max, DRAIN_LIMIT);
+    $display("groups that fitted a queue only by the entry sent at their edge: %0d %0d %0d %0d",
+             lanes.moves_by_send[0], lanes.moves_by_send[1], lanes.moves_by_send[2], lanes.moves_by_send[3]);
     if (max_latency > LATENCY_LIMIT)
       fail($sformatf("probe latency %0d above %0d", max_latency, LATENCY_LIMIT));
     $display("FIGURE cycles %0d", cycle);
