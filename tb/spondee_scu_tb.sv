@@ -2518,6 +2518,8 @@ module spondee_scu_tb;
     wait_cycles(40);
     hold_commit = 0;
     wait_empty("groups behind a stall");
+    $display("queue burst to bank %0d: %0d groups fitted by the entry sent at their edge", bank,
+             lanes.moves_by_send[bank] - moves0);
     if (lanes.moves_by_send[bank] - moves0 < 16)
       fail($sformatf("queue burst: only %0d groups of bank %0d fitted by the entry sent at their edge",
                      lanes.moves_by_send[bank] - moves0, bank));
