@@ -135,7 +135,8 @@ direction needs an element at or below the snapshot watermark in that stage in
 the cycle in which the snapshot drains, which no run produced, and it stays
 open.
 
-Not run with the new checks: the gate simulation of each partition at its own
-level, coverage, the power workload and the 900 MHz configurations. The drain bound holds only while
-``wm_commit`` stays put. While it keeps moving, a bank reports a value only
+Not run with the new checks at the time of this record: the gate simulation
+of each partition at its own level, coverage, the power workload and the
+900 MHz configurations. The drain bound holds only while ``wm_commit`` stays
+put. While it keeps moving, a bank reports a value only
 once its whole snapshot has retired, and the specification gives no bound.
