@@ -49,6 +49,12 @@ clean rebuild, 900 MHz       f9e0f75    spondee_scu  sign-off     +99.6 ps    0 
 testbench rules              f0ec843    scu_bank     mutants      n/a         n/a        n/a       n/a      n/a           2026-12-21-testbench-rules.rst
 testbench rules              f0ec843    scu_dist     mutants      n/a         n/a        n/a       n/a      n/a           2026-12-21-testbench-rules.rst
 testbench rules              f0ec843    spondee_scu  mutants      n/a         n/a        n/a       n/a      n/a           2026-12-21-testbench-rules.rst
+release 1.0, 870 MHz         6aa3b35    scu_bank     sign-off     +59.0 ps    0          +11.6 ps  0        0 / 4,629     2026-12-21-release-1.0.rst
+release 1.0, 870 MHz         6aa3b35    scu_dist     sign-off     +15.3 ps    0          +11.4 ps  0        0 / 4,132     2026-12-21-release-1.0.rst
+release 1.0, 870 MHz         6aa3b35    spondee_scu  sign-off     +121.7 ps   0          +11.5 ps  0        0 / 1,323     2026-12-21-release-1.0.rst
+release 1.0, 900 MHz         6aa3b35    scu_bank     sign-off     +38.2 ps    0          +11.6 ps  0        0 / 4,629     2026-12-21-release-1.0.rst
+release 1.0, 900 MHz         6aa3b35    scu_dist     sign-off     +21.1 ps    0          +11.4 ps  0        0 / 4,132     2026-12-21-release-1.0.rst
+release 1.0, 900 MHz         6aa3b35    spondee_scu  sign-off     +99.6 ps    0          +11.5 ps  0        0 / 1,324     2026-12-21-release-1.0.rst
 ===========================  =========  ===========  ===========  ==========  =========  ========  =======  ============  ==========================================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of

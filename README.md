@@ -19,15 +19,17 @@ channel, and the M7 stripes kept free for the cluster's refill buses.
 
 ## Targets and results
 
-The figures below come from the recorded sign-off runs of the RTL frozen at commit 3f347bd, with the
-testbench of commit 441b98c, made with the flow at commit 9054ad3 for the partitions and b471d6c for the top
-(`signoff run --record`, figures in `runs/signoff.csv`; record in `runs/2026-12-21-base-signoff-pass.rst`),
-from the testbench's workload run in those runs, and from `make own-checks` on the same layouts. The 900 MHz
-rows come from the ECO rounds of commits 7ab8c25 (partitions) and 201b18f (top) on those layouts, their
-recorded sign-off runs (`signoff/LEVEL_900.toml`; records `runs/2026-12-21-eco-*.rst`) and `make
-own-checks-eco`. Timing is at 870 MHz unless a row says otherwise; setup is the worst slack at SS, hold the
-worst at FF, with extracted parasitics and 5% OCV. SRAM
-timing and power rest on the kit's typical-only view, so those figures are estimates.
+Every figure below was measured in the release run (`runs/2026-12-21-release-1.0.rst`), unless its row names
+another run. That run was `make
+signoff` and `make handoff check-handoff-sdc` in a fresh clone of commit 6aa3b35, with an empty build folder
+and an empty home folder. The RTL was frozen at commit 3f347bd and the testbench is that of commit 6aa3b35.
+The 870 MHz base layouts are those of the flow at commit 9054ad3 for the partitions and b471d6c for the top.
+The 900 MHz rows come from the ECO rounds of commits 7ab8c25 (partitions) and 201b18f (top), run on those
+layouts (records `runs/2026-12-21-eco-*.rst`). The release run rebuilt every layout, bit for bit equal to the
+recorded ones. Timing is at
+870 MHz unless a row says otherwise. Setup is the worst slack at SS and hold the worst at FF, with extracted
+parasitics and 5% OCV. SRAM timing and power rest on the kit's typical-only view, so those figures are
+estimates.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -40,61 +42,70 @@ timing and power rest on the kit's typical-only view, so those figures are estim
 | Retires | at least 3.95 a cycle | 4.00 | bench `workload` | met |
 | Probes answered | at least 3.95 a cycle | 4.00 | bench `workload` | met |
 | Probe latency | at most 11 cycles | 8 in every run | bench, every run | met |
+| Drained watermark | equals a stopped `wm_commit` within 32 cycles of the last retire at or below it | at most 8 cycles in every run | bench, every run (`runs/2026-12-21-testbench-rules.rst`) | met |
 | Pending elements per bank | 96 to 128 | 128 | trial synthesis | met |
 | Cells | about 121,000 | 115,692 synthesized logic cells (4 x 22,763 + 19,759 + 4,881 own), 157,641 placed with scan, clock tree and repair | sign-off `size`, `levels`, `placement`; `make targets` | as planned |
 | SLVT share | at most 25% of cells across the block | 0.0% in the base | `make targets` | met |
 | Starting utilization | bank 48%, distribution 50% | 48.1%, 50.1% | `make targets` | met |
+| Outline | frozen at RTL freeze: bank 175 x 58 um, distribution 45 x 166 um, top 238 x 258 um | 10,150, 7,470 and 61,404 um2, each at its goal | sign-off `goals` | met |
 | Channels between partitions | at most 12 um | 10.0 um (distribution to banks), 6.0 um (between banks) | `check-floorplan-spondee_scu` | met |
 | M7 reservation | one third of the tracks, evenly spread | 17 stripes, 4.8 um on a 14.4 um pitch, 34.3% | `check-floorplan-spondee_scu` | met |
 | Static IR drop | at most 3% per rail, shared | bank 0.41%, distribution 0.12%, top 1.78%; worst sum 2.19% (bank VSS), 2.24% in the ECO revision | sign-off `ir`, `make targets` | met |
 | Layers | partitions M1 to M6, top M1 to M7 | held | sign-off `routing` | met |
 | Slew, capacitance | Liberty's limits | clean at every level of both revisions; worst top slew 311 ps (294 ps in the ECO revision) against 320 ps | sign-off `electrical` | met |
+| Clock tree across the hierarchy | no target; handed to integration | insertion to registers at SS: top 371.3 ps, banks 357.6 to 376.4 ps, distribution 391.0 ps (FF: 217.9, 207.8 to 218.3, 232.4 ps); spread of the means 33.5 ps at SS, 24.6 ps at FF; the same in both revisions | top clock report of the finish stage and of the ECO round (`doc/integration.rst` section 2.1) | reported |
+| Standalone hand-off constraints | same worst setup and hold slack as the source constraints, within 1 ps | 24 of 24 level, revision, mode and corner rows within 0.001 ps, every port too | `make check-handoff-sdc` | met |
 | Scan | every flop on a chain, 24 chains at the ports | 33,975 scan flops on 24 chains, each shifted end to end | `make scan-sim` | met |
 | No unknown control output after reset | four-state simulation | all ten control outputs known from edge 8 of reset | `make four-state` | met |
 | DRC, LVS | no class of error beyond a stock block's | 0 markers, LVS clean at every level | sign-off `drc`, `lvs` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | sign-off `coverage` | met |
-| Mutants | 26 of 30, and 14 of 20 in control | bank 27, distribution 26, top 26 of 30; 20, 19 and 20 of 20 in control (testbench of commit 1f2d5cb) | sign-off `mutants`, function checks of both revisions | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30 at every level; bank 20, distribution 19 and top 20 of 20 in control | sign-off `mutants`, both revisions | met |
 
 
-## Status
+## Release 1.0
 
-Both revisions are **signed off**. The sign-off command gives SIGNOFF PASS at every level (`scu_bank`,
-`scu_dist`, then `spondee_scu` on their views) for the 870 MHz base and for the 900 MHz ECO revision
-(`signoff/LEVEL_900.toml`, each with the base layout frozen), and the project's own checks pass on each
-revision (scan shift through every chain, four-state reset, flat timing across the hierarchy in both modes at
-SS and FF, SLVT share, utilization and summed IR drop). `signoff/pending` is empty. `signoff` is a tool that
-the project needs, and only its SIGNOFF PASS counts as signed off.
-
-The 900 MHz revision is one scripted ECO round per level on the routed base database (`flow/lib/eco.tcl`,
-`flow/lib/top_eco.tcl`, settings in `flow/LEVEL/eco.tcl`, constraints in `constraints/eco/`): threshold
-swaps first, then sizing and buffering, with the clock tree held and unchanged cells locked. It changed 10,
-54 and 20 instances (at most 0.20% of a level), moved none, and needed no re-split of the port budgets.
-`make handoff` gathers the GDS, LEF, Liberty per corner, netlist, SPEF and SDC of every level for each
-revision, and the ECO scripts; the top's LEF leaves the reserved M7 stripes open for the chip's refill buses
-and blocks M7 elsewhere.
-
-**RTL freeze.** The RTL is frozen at commit 3f347bd. Every figure above comes from that RTL. Later RTL changes
-need a reason from a report, a review or a failing test.
+Release 1.0 is commit 6aa3b35, and the figures above are those of its release run. Both revisions are
+**signed off**. In that run the sign-off command, with its release bars (`--release`), gave SIGNOFF PASS at
+every level (`scu_bank`, `scu_dist`, then `spondee_scu` on their views) for the 870 MHz base and for the 900 MHz
+ECO revision (`signoff/LEVEL_900.toml`, each with the base layout frozen). The locked limits were compared in
+the same runs, and the project's own checks passed on each revision. These checks cover scan shift through every
+chain, four-state reset, flat timing across the hierarchy in both modes at SS and FF, SLVT share, utilization
+and summed IR drop. `signoff/pending` is empty. `signoff` is a tool that the project needs, and only its SIGNOFF
+PASS counts as signed off. `make signoff` took 158 minutes there, and every final DEF and GDS equals the
+recorded one.
 
 Closed: function and throughput, the protocol models (`make model`), the plan review and the review of later
-changes (`doc/design_review.rst`), the 870 MHz base and the 900 MHz ECO revision at every level with their
-own checks.
+changes (`doc/design_review.rst`), the 870 MHz base and the 900 MHz ECO revision at every level with their own
+checks, the outline goals, and the standalone hand-off constraints. The interface specification now states
+when `elem_ready` is high, that an ingress queue counts an entry that it sends at the same edge as free, that a
+lane which is not accepted has no effect, and a 32-cycle bound for `wm_drained`. The testbench checks each of
+these, and the two mutants that survived on them are now caught.
 
-The testbench gained one check after these runs (commit 1f2d5cb, `runs/2026-12-21-mutant-survivors.rst`),
-and the sign-off command's function checks (bench, gate simulation, coverage, mutants) were run again with it
-at every level of both revisions: all pass.
+Open: three mutants of each level's draw of 30 survive, and one of the distribution partition's control draw
+of 20. `runs/2026-12-21-mutant-survivors.rst` argues each of them unobservable at the ports or equivalent, and
+`runs/2026-12-21-testbench-rules.rst` gives the state of each after the new checks. One stays open as a
+weakness of the testbench: the bank's survivor 20, which inverts bit 5 of the drained-watermark snapshot in
+the compare of the input or insertion stage. It could show only with an element at or below the snapshot's
+watermark in that stage in the cycle in which the snapshot drains, and no run produces that case.
+Every SRAM figure rests on the kit's typical-only view and is an estimate (`doc/integration.rst` section 10).
 
-Open: three mutants of the bank's draw and four of the distribution partition's and the top's survive. Each
-is argued unobservable at the ports or equivalent in `runs/2026-12-21-mutant-survivors.rst`, except two that
-stay open because the specification does not state the behaviour they change: whether an ingress queue's room
-counts an entry that leaves in the same cycle, and whether a lane withdrawn while `elem_ready` is low may carry
-an already committed sequence number.
+The 900 MHz revision is one scripted ECO round per level on the routed base database (`flow/lib/eco.tcl`,
+`flow/lib/top_eco.tcl`, settings in `flow/LEVEL/eco.tcl`, constraints in `constraints/eco/`). Threshold swaps
+come first, then sizing and buffering, with the clock tree held and unchanged cells locked. The round changed
+10, 54 and 20 instances (at most 0.20% of a level), moved none, and needed no re-split of the port budgets.
 
-`make signoff` was run from a fresh clone of commit f9e0f75 with an empty build folder: it rebuilt both
-revisions, gave SIGNOFF PASS at every level of each and passed both own-check runs in 117 minutes, with every
-final DEF and GDS bit for bit equal to the recorded ones (`runs/2026-12-21-clean-rebuild.rst`).
+**Hand-off.** `make handoff` gathers each level's files for each revision into `build/handoff/base/LEVEL/` and
+`build/handoff/900/LEVEL/`: GDS, LEF, Liberty per corner, netlist, SPEF, the source constraints, and
+standalone constraints per mode and corner, with the ECO scripts in `build/handoff/900/scripts/`. The
+standalone constraints are written from the timer after the clock tree, with numeric port delays, and read
+without the sign-off installation (`make handoff-sdc`). `make check-handoff-sdc` times the final layouts with
+them alone and compares the result with the source constraints. The top's LEF leaves the reserved M7 stripes
+open for the chip's refill buses and blocks M7 elsewhere. `doc/integration.rst` gives the files, the clock
+tree figures, the port budgets, the stripes, the supply pins and the drop shares.
 
-The run records in `runs/` give the causes and fixes of each decision, and `runs/README.rst` the table of runs.
+**RTL freeze.** The RTL is frozen at commit 3f347bd. Every figure above comes from that RTL.
+
+The run records in `runs/` give the cause and fix of each decision, and `runs/README.rst` gives the table of runs.
 
 
 ## Layout of the repository
@@ -123,8 +134,9 @@ ASAP7 platform from `$FLOW_HOME/platforms/asap7`. `make help` lists the targets.
 | `make ci` | what CI runs on every landing: sign-off function checks and mutants of every level, the partitions through placement with the floorplan check, equivalence of the placed bank, early constraint checks |
 | `make model` | both Murphi models (outside CI; needs the Debian package `rumur`) |
 | `make gds views gds-spondee_scu views-spondee_scu` | every level to GDS, and the LEF and Liberty views of every level |
-| `make signoff` | every level from its sources to GDS, the sign-off command on each level, and the own checks, for the base and then the 900 MHz ECO revision (`RECORD=--record` writes `runs/signoff.csv`) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of every level in `build/handoff/` |
+| `make signoff` | both revisions from their sources to GDS, then the sign-off command with its release bars on every level of each, then the own checks of each revision (`RECORD=--record` writes `runs/signoff.csv`) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, source and standalone SDC of every level and revision in `build/handoff/` |
+| `make handoff-sdc`, `make check-handoff-sdc` | the standalone constraints of every level, revision, mode and corner, and their comparison with the source constraints (`build/handoff-sdc/compare.txt`) |
 | `make eco`, `make eco-spondee_scu` | the 900 MHz timing ECO rounds on the routed base layouts, with their GDS and views in `build/eco/` |
 | `make own-checks`, `make own-checks-eco` | scan shift simulation of every chain, four-state simulation, flat timing across the hierarchy, SLVT share, floorplan utilization and summed IR drop, for the base and the ECO revision |
 
