@@ -112,8 +112,8 @@ The figures come from the top's clock report
 (``flow/lib/top_clock_report.tcl``), which the flow writes at the tree,
 routing and finish stages and at the end of the ECO round, there on the final
 ECO database after its extraction. The routing and finish stages give the
-same figures, and the clean rebuild of commit f9e0f75 (``make signoff``)
-wrote all three reports again byte for byte. The following table gives the
+same figures. The clean rebuild of commit f9e0f75 and the release run of
+commit 6aa3b35 (``make signoff``) wrote all three reports again byte for byte. The following table gives the
 run behind each figure.
 
 ==================  =============================  ==========================================  ========
@@ -397,7 +397,8 @@ recorded sign-off runs of ``signoff/LEVEL.toml`` and ``signoff/LEVEL_900.toml``
 on those layouts. The sums are those of ``make own-checks``
 (``build/checks/targets.rpt``) and ``make own-checks-eco``
 (``build/checks/eco/targets.rpt``), which read the same reports. The clean
-rebuild of commit f9e0f75 (``make signoff``) gave every figure again. The
+rebuild of commit f9e0f75 and the release run of commit 6aa3b35 (``make
+signoff``) gave every figure again. The
 worst point inside a bank lies at its data SRAM, 2.89 mV on VSS at 870 MHz
 and 2.95 mV at 900 MHz, and the worst point of the top's grid at ``u_bank0``,
 12.4 mV and 12.7 mV.
