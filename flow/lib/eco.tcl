@@ -4,7 +4,15 @@
 
 set ::clock_tree_built 1
 source flow/lib/open.tcl
-source flow/$level/eco.tcl
+# A revision names its own settings file; the 900 MHz round reads the
+# level's eco.tcl
+set eco_settings flow/$level/eco.tcl
+if {[info exists ::env(ECO_SETTINGS)]} {
+  set eco_settings $::env(ECO_SETTINGS)
+}
+set eco_hold_clock_tree 1
+set eco_setup_options   {-skip_last_gasp}
+source $eco_settings
 
 set base $::env(BASE_DIR)
 set shift_sdc $::env(SHIFT_SDC)
@@ -99,6 +107,9 @@ foreach net [$block getNets] {
   }
 }
 set held [lsort -unique $held]
+if {!$eco_hold_clock_tree} {
+  set held {}
+}
 foreach object $held {
   $object setDoNotTouch 1
 }
@@ -120,7 +131,7 @@ foreach moves $eco_setup_moves {
   if {[sta::worst_slack -max -scene SS] >= $eco_setup_margin} {
     break
   }
-  repair_timing -setup -setup_margin $eco_setup_margin -sequence $moves -skip_last_gasp
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence $moves {*}$eco_setup_options
   puts [format "%s eco after %s: func SS setup %.1f ps" $level [string map {, {, }} $moves] [sta::worst_slack -max -scene SS]]
 }
 

@@ -55,13 +55,13 @@ proc report_stage {stage {wires placement}} {
   }
   set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 
-  # Flow constraints, then the functional mode with scan and test held off
+  # Each mode with its own constraints, as sign-off times it. The flow's
+  # constraints leave scan free, which times shift paths at the core clock,
+  # so their slack describes no mode and is not reported. The functional
+  # mode is loaded again last, for the path reports.
   if {$wires ne "extracted"} {
     estimate_parasitics -$wires
   }
-  set wns [sta::worst_slack -max]
-  set tns [sta::total_negative_slack -max]
-  set hold [sta::worst_slack -min]
   read_constraints $func_sdc
   set func_wns [sta::worst_slack -max]
   set func_tns [sta::total_negative_slack -max]
@@ -76,6 +76,11 @@ proc report_stage {stage {wires placement}} {
         func_hold_${corner}_ps [format %.1f [sta::worst_slack -min -scene $corner]]
     }
   }
+
+  read_constraints [string map {.func.sdc .shift.sdc} $func_sdc]
+  set shift_wns [sta::worst_slack -max]
+  set shift_hold [sta::worst_slack -min]
+  read_constraints $func_sdc
 
   set figures [list \
     stage            $stage \
@@ -92,12 +97,11 @@ proc report_stage {stage {wires placement}} {
     macro_area_um2   [format %.1f $macro_area] \
     utilization_pct  [format %.1f $utilization] \
     target_pct       [format %.1f $target_utilization] \
-    wns_ps           [format %.1f $wns] \
-    tns_ps           [format %.1f $tns] \
-    hold_ps          [format %.1f $hold] \
     func_wns_ps      [format %.1f $func_wns] \
     func_tns_ps      [format %.1f $func_tns] \
     func_hold_ps     [format %.1f $func_hold] \
+    shift_wns_ps     [format %.1f $shift_wns] \
+    shift_hold_ps    [format %.1f $shift_hold] \
     limit_misses     $limit_misses \
     {*}$corner_figures]
   set out [open $build/reports/$stage.rpt w]

@@ -6,7 +6,15 @@ set ::clock_tree_built 1
 source flow/lib/top_open.tcl
 source flow/lib/top_checks.tcl
 source flow/lib/top_clock_report.tcl
-source flow/$level/eco.tcl
+# A revision names its own settings file; the 900 MHz round reads the
+# level's eco.tcl
+set eco_settings flow/$level/eco.tcl
+if {[info exists ::env(ECO_SETTINGS)]} {
+  set eco_settings $::env(ECO_SETTINGS)
+}
+set eco_hold_clock_tree 1
+set eco_setup_options   {-skip_last_gasp}
+source $eco_settings
 
 set base $::env(BASE_DIR)
 read_db $base/$level.odb
@@ -84,6 +92,9 @@ foreach net [$block getNets] {
   }
 }
 set held [lsort -unique $held]
+if {!$eco_hold_clock_tree} {
+  set held {}
+}
 foreach object $held {
   $object setDoNotTouch 1
 }
@@ -106,7 +117,7 @@ foreach moves $eco_setup_moves {
     break
   }
   set_case_analysis 0 [get_ports $tree_ports]
-  repair_timing -setup -setup_margin $eco_setup_margin -sequence $moves -skip_last_gasp
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence $moves {*}$eco_setup_options
   unset_case_analysis [get_ports $tree_ports]
   round_figures "after [join $moves {, }]"
 }
