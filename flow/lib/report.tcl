@@ -55,10 +55,11 @@ proc report_stage {stage {wires placement}} {
   }
   set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 
-  # Each mode with its own constraints, as sign-off times it. The flow's
+  # The functional mode, with scan and test held off. The flow's own
   # constraints leave scan free, which times shift paths at the core clock,
-  # so their slack describes no mode and is not reported. The functional
-  # mode is loaded again last, for the path reports.
+  # so their slack describes no mode and is not reported. Scan shift is timed
+  # in a session of its own by sign-off, since constraints read later in one
+  # session keep the exceptions of those read before.
   if {$wires ne "extracted"} {
     estimate_parasitics -$wires
   }
@@ -76,11 +77,6 @@ proc report_stage {stage {wires placement}} {
         func_hold_${corner}_ps [format %.1f [sta::worst_slack -min -scene $corner]]
     }
   }
-
-  read_constraints [string map {.func.sdc .shift.sdc} $func_sdc]
-  set shift_wns [sta::worst_slack -max]
-  set shift_hold [sta::worst_slack -min]
-  read_constraints $func_sdc
 
   set figures [list \
     stage            $stage \
@@ -100,8 +96,6 @@ proc report_stage {stage {wires placement}} {
     func_wns_ps      [format %.1f $func_wns] \
     func_tns_ps      [format %.1f $func_tns] \
     func_hold_ps     [format %.1f $func_hold] \
-    shift_wns_ps     [format %.1f $shift_wns] \
-    shift_hold_ps    [format %.1f $shift_hold] \
     limit_misses     $limit_misses \
     {*}$corner_figures]
   set out [open $build/reports/$stage.rpt w]
