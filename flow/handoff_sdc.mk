@@ -11,11 +11,13 @@ HANDOFF_SDC_LIMIT   := 1.0
 SIGNOFF_SDC_TCL     := /opt/signoff/sdc.tcl
 
 # Layouts, partition views and constraints of each revision
-HANDOFF_SDC_REVISIONS := base 900
+HANDOFF_SDC_REVISIONS := base 900 1000
 HANDOFF_LAYOUTS_base  := $(BUILD)
 HANDOFF_LAYOUTS_900   := $(BUILD)/eco
+HANDOFF_LAYOUTS_1000  := $(BUILD)/1000
 HANDOFF_SOURCE_base   := constraints
 HANDOFF_SOURCE_900    := constraints/eco
+HANDOFF_SOURCE_1000   := constraints/1000
 
 .PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-bad handoff-sdc-force
 
@@ -32,7 +34,7 @@ handoff-sdc-force:
 define handoff_sdc_level
 HANDOFF_SDC_INPUTS_$(1)_$(2) := flow/lib/handoff_sdc.tcl flow/lib/corner_open.tcl flow/$(2)/setup.tcl \
   constraints/scu_common.sdc $(wildcard constraints/$(2).*sdc) \
-  $(if $(filter 900,$(1)),$(wildcard constraints/eco/$(2).*sdc)) $(SIGNOFF_SDC_TCL) \
+  $(if $(filter-out base,$(1)),$(wildcard $(HANDOFF_SOURCE_$(1))/$(2).*sdc $(HANDOFF_SOURCE_$(1))/$(2)_*.sdc)) $(SIGNOFF_SDC_TCL) \
   $(addprefix $(HANDOFF_LAYOUTS_$(1))/$(2)/final/$(2).,v spef) \
   $(if $(filter spondee_scu,$(2)),$(foreach part,scu_bank scu_dist,$(foreach corner,$(HANDOFF_SDC_CORNERS), \
     $(HANDOFF_LAYOUTS_$(1))/$(part)/views/$(part)_$(corner).lib)))
@@ -100,7 +102,8 @@ check-handoff-sdc-bad: $(HANDOFF_SDC_FILES)
 	  sed -f $$case $(HANDOFF_SDC)/$$file > $$folder/$$name.sdc; \
 	  cmp -s $(HANDOFF_SDC)/$$file $$folder/$$name.sdc && { echo "$$case: changed nothing in $$file"; exit 1; }; \
 	  case $$revision in base) layouts=$(HANDOFF_LAYOUTS_base); source=$(HANDOFF_SOURCE_base);; \
-	    *) layouts=$(HANDOFF_LAYOUTS_900); source=$(HANDOFF_SOURCE_900);; esac; \
+	    900) layouts=$(HANDOFF_LAYOUTS_900); source=$(HANDOFF_SOURCE_900);; \
+	    *) layouts=$(HANDOFF_LAYOUTS_1000); source=$(HANDOFF_SOURCE_1000);; esac; \
 	  row="{$$level $$revision $$mode $$corner $$source/$$level.$$mode.sdc $$folder/$$name.sdc $$layouts/$$level/final $$layouts}"; \
 	  if $(call handoff_sdc_compare,$$row,$$folder,$$folder/compare.txt) > $$folder/run.log 2>&1; then \
 	    echo "$$case: the comparison passed a bad file"; exit 1; fi; \

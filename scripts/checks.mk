@@ -16,7 +16,7 @@ SIGNOFF_OUT_scu_bank    ?= $(BUILD)/signoff/scu_bank
 SIGNOFF_OUT_scu_dist    ?= $(BUILD)/signoff/scu_dist
 SIGNOFF_OUT_spondee_scu ?= $(BUILD)/signoff/spondee_scu
 
-.PHONY: own-checks own-checks-bad own-checks-eco scan-sim scan-sim-bad four-state four-state-bad \
+.PHONY: own-checks own-checks-bad own-checks-eco own-checks-1000 scan-sim scan-sim-bad four-state four-state-bad \
         flat-timing flat-timing-bad targets targets-bad $(addprefix scan-sim-,$(CHECK_LEVELS))
 
 # ---------------------------------------------------------------- all checks
@@ -43,6 +43,16 @@ ECO_CHECK_VARS := CHECKS_DIR=$(BUILD)/checks/eco FLAT_SDC_DIR=constraints/eco TA
 
 own-checks-eco:
 	@$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
+
+# The same checks on the 1.0 GHz grade
+GRADE_CHECK_VARS := CHECKS_DIR=$(BUILD)/checks/1000 FLAT_SDC_DIR=constraints/1000 TARGET_LAYOUTS=$(BUILD)/1000 \
+                    $(foreach level,$(CHECK_LEVELS),SIGNOFF_OUT_$(level)=$(BUILD)/signoff/$(level)_1000) \
+                    SCAN_NETLISTS_scu_bank=$(BUILD)/1000/scu_bank/final/scu_bank.v \
+                    SCAN_NETLISTS_scu_dist=$(BUILD)/1000/scu_dist/final/scu_dist.v \
+                    "SCAN_NETLISTS_spondee_scu=$(BUILD)/1000/spondee_scu/final/spondee_scu.v $(BUILD)/1000/scu_bank/final/scu_bank.v $(BUILD)/1000/scu_dist/final/scu_dist.v"
+
+own-checks-1000:
+	@$(MAKE) --no-print-directory own-checks $(GRADE_CHECK_VARS)
 
 # ---------------------------------------------------------------- scan shift simulation
 # Each level's final netlist with the kit's cell models, in shift mode. The

@@ -171,7 +171,8 @@ foreach command $commands {
       lappend exception_lines [reason $command] $command
     }
     set_driving_cell -
-    set_load {
+    set_load -
+    set_max_transition {
       if {![regexp {^(.*) \[get_ports \{([^\}]+)\}\]$} $command -> head port]} {
         error "no port in '$command'"
       }

@@ -1,0 +1,11 @@
+# ============================================================================
+# scu_dist.sdc : distribution partition at 1.0 GHz, scan left free
+# ============================================================================
+
+# ---------------------------------------------------------------- core clock (ps)
+set core_period 1000.0
+
+source [file join [file dirname [info script]] .. scu_dist.sdc]
+
+# ---------------------------------------------------------------- port budgets
+source [file join [file dirname [info script]] scu_dist_ports.sdc]

@@ -1,0 +1,8 @@
+# ============================================================================
+# scu_dist.shift.sdc : distribution partition at 1.0 GHz, scan shift mode
+# ============================================================================
+
+# ---------------------------------------------------------------- core clock (ps)
+set core_period 1000.0
+
+source [file join [file dirname [info script]] .. scu_dist.shift.sdc]

@@ -1,0 +1,8 @@
+# ============================================================================
+# spondee_scu.func.sdc : top level at 1.0 GHz, functional mode
+# ============================================================================
+
+# ---------------------------------------------------------------- core clock (ps)
+set core_period 1000.0
+
+source [file join [file dirname [info script]] .. spondee_scu.func.sdc]

@@ -1,0 +1,8 @@
+# ============================================================================
+# spondee_scu.shift.sdc : top level at 1.0 GHz, scan shift mode
+# ============================================================================
+
+# ---------------------------------------------------------------- core clock (ps)
+set core_period 1000.0
+
+source [file join [file dirname [info script]] .. spondee_scu.shift.sdc]
