@@ -8,9 +8,11 @@ Spondee-SCU Integration Notes
 Spondee-SCU is handed to chip integration as one hard block, ``spondee_scu``,
 238 x 258 um in ASAP7, with its four bank partitions and its distribution
 partition inside it. One copy is placed beside each of the 32 cores. It is
-delivered in two revisions from one frozen floorplan, the base signed off at
-870 MHz and the ECO revision at 900 MHz. Pins, outline, M7 reservation and
-supply pins are the same in both.
+delivered in three revisions from one frozen floorplan: the base signed off at
+870 MHz, the ECO revision at 900 MHz, and the 1.0 GHz grade, made from the
+routed 900 MHz layouts by resizing, threshold swaps and buffering. Pins,
+outline, M7 reservation, partition places, SRAM places and supply pins are
+the same in all three.
 
 The ports and their rules are given in the Spondee-SCU Interface
 Specification, and the design in the Spondee-SCU Specification.
@@ -55,29 +57,30 @@ view gives it (``max_clock_tree_path``). The tree builder balances the
 partitions on that late end, which leaves their registers early against the
 top's own. The flow therefore puts a buffer ahead of each partition clock pin
 whose registers arrive more than 25 ps before the top's mean at SS, and two
-were added, ahead of ``u_bank1`` and ``u_bank2``. The 900 MHz ECO round held
-every clock buffer, gate and net, so both revisions have the same tree.
+were added, ahead of ``u_bank1`` and ``u_bank2``. The 900 MHz ECO round and
+the 1.0 GHz grade's round held every clock buffer, gate and net, so the three
+revisions have the same tree.
 
 The following table gives the insertion delay from ``clk`` to the registers of
 each level, midway between the early and the late arrival with 5% OCV. The
 figure of a partition is the arrival at its clock pin plus the delay of its
 own tree from its view, at the slew of that pin. The last two columns give
 the late end of each view's tree as the tree stage read it, which is the
-latency that the tree was built against. The ECO revision keeps the tree that
-was built against the base views, and its own views change that late end by
-0.1 ps at most.
+latency that the tree was built against. The later revisions keep the tree
+that was built against the base views, and their own views change that late
+end by 0.3 ps at most.
 
-====================  ========  ========  ========  ========  ==========  ==========
-Registers             870 MHz   900 MHz   870 MHz   900 MHz   Built       Built
-                      at SS     at SS     at FF     at FF     against SS  against FF
-====================  ========  ========  ========  ========  ==========  ==========
-top's own, mean       371.3 ps  371.3 ps  217.9 ps  217.9 ps  n/a         n/a
-``u_bank0``           359.9 ps  359.9 ps  212.2 ps  212.3 ps  238.3 ps    135.6 ps
-``u_bank1``           374.5 ps  374.5 ps  218.2 ps  218.3 ps  234.5 ps    133.3 ps
-``u_bank2``           376.4 ps  376.4 ps  215.1 ps  215.1 ps  234.4 ps    133.3 ps
-``u_bank3``           357.6 ps  357.6 ps  207.8 ps  207.8 ps  237.6 ps    135.2 ps
-``u_dist``            391.0 ps  391.0 ps  232.4 ps  232.4 ps  207.9 ps    127.8 ps
-====================  ========  ========  ========  ========  ==========  ==========
+====================  ========  ========  ========  ========  ========  ========  ==========  ==========
+Registers             870 MHz   900 MHz   1.0 GHz   870 MHz   900 MHz   1.0 GHz   Built       Built
+                      at SS     at SS     at SS     at FF     at FF     at FF     against SS  against FF
+====================  ========  ========  ========  ========  ========  ========  ==========  ==========
+top's own, mean       371.3 ps  371.3 ps  371.3 ps  217.9 ps  217.9 ps  217.9 ps  n/a         n/a
+``u_bank0``           359.9 ps  359.9 ps  360.1 ps  212.2 ps  212.3 ps  212.3 ps  238.3 ps    135.6 ps
+``u_bank1``           374.5 ps  374.5 ps  374.7 ps  218.2 ps  218.3 ps  218.3 ps  234.5 ps    133.3 ps
+``u_bank2``           376.4 ps  376.4 ps  376.5 ps  215.1 ps  215.1 ps  215.2 ps  234.4 ps    133.3 ps
+``u_bank3``           357.6 ps  357.6 ps  357.7 ps  207.8 ps  207.8 ps  207.8 ps  237.6 ps    135.2 ps
+``u_dist``            391.0 ps  391.0 ps  391.0 ps  232.4 ps  232.4 ps  232.4 ps  207.9 ps    127.8 ps
+====================  ========  ========  ========  ========  ========  ========  ==========  ==========
 
 These figures are taken with the constraints' driving cell on ``clk``. The
 top's timing views are written without it, and there the mean at the top's
@@ -91,27 +94,28 @@ between two registers joined by a path, as the timer reports it with the
 partitions' own trees included and with the clock uncertainty and the common
 path pessimism removal counted. The worst setup skew at SS lies inside the
 top, between ``u_csr.cycle_event`` and the clock gate ``u_csr.u_counter_gate``,
-and differs between the revisions only by their setup uncertainty (35 ps and
-34 ps). The worst setup skew at FF runs from ``u_dist`` to ``u_bank3``, and
-the worst hold skew at both corners from ``u_bank3`` to ``u_dist``.
+and differs between the revisions only by their setup uncertainty (35 ps,
+34 ps and 30 ps). The worst setup skew at FF runs from ``u_dist`` to
+``u_bank3``, and the worst hold skew at both corners from ``u_bank3`` to
+``u_dist``.
 
-=============================================  ========  ========  ========  ========
-Skew                                           870 MHz   870 MHz   900 MHz   900 MHz
-                                               at SS     at FF     at SS     at FF
-=============================================  ========  ========  ========  ========
-Earliest partition against the top's mean      -13.8 ps  -10.1 ps  -13.8 ps  -10.1 ps
+=============================================  ========  ========  ========  ========  ========  ========
+Skew                                           870 MHz   870 MHz   900 MHz   900 MHz   1.0 GHz   1.0 GHz
+                                               at SS     at FF     at SS     at FF     at SS     at FF
+=============================================  ========  ========  ========  ========  ========  ========
+Earliest partition against the top's mean      -13.8 ps  -10.1 ps  -13.8 ps  -10.1 ps  -13.6 ps  -10.1 ps
 (``u_bank3``)
-Latest partition against the top's mean        +19.7 ps  +14.5 ps  +19.7 ps  +14.5 ps
+Latest partition against the top's mean        +19.7 ps  +14.5 ps  +19.7 ps  +14.5 ps  +19.7 ps  +14.5 ps
 (``u_dist``)
-Spread of the means                            33.5 ps   24.6 ps   33.5 ps   24.6 ps
-Worst setup skew                               139.4 ps  94.8 ps   138.4 ps  93.8 ps
-Worst hold skew                                -99.7 ps  -67.8 ps  -99.7 ps  -67.8 ps
-=============================================  ========  ========  ========  ========
+Spread of the means                            33.5 ps   24.6 ps   33.5 ps   24.6 ps   33.3 ps   24.6 ps
+Worst setup skew                               139.4 ps  94.8 ps   138.4 ps  93.8 ps   134.4 ps  89.8 ps
+Worst hold skew                                -99.7 ps  -67.8 ps  -99.7 ps  -67.8 ps  -99.7 ps  -67.8 ps
+=============================================  ========  ========  ========  ========  ========  ========
 
 The figures come from the top's clock report
 (``flow/lib/top_clock_report.tcl``), which the flow writes at the tree,
-routing and finish stages and at the end of the ECO round, there on the final
-ECO database after its extraction. The routing and finish stages give the
+routing and finish stages and at the end of the ECO and grade rounds, there on
+the final database after its extraction. The routing and finish stages give the
 same figures. The clean rebuild of commit f9e0f75 and the release run of
 commit 6aa3b35 (``make signoff``) wrote all three reports again byte for byte. The following table gives the
 run behind each figure.
@@ -125,6 +129,9 @@ Figures             Make rule                      Report and log, in ``build/``
 900 MHz             ``eco-round-spondee_scu``      ``eco/spondee_scu/reports/``                201b18f
                                                    ``eco_partition_clocks.rpt``,
                                                    ``eco/spondee_scu/eco.log``
+1.0 GHz             ``grade-round-spondee_scu``    ``1000/spondee_scu/reports/``               44fa3f3
+                                                   ``eco_partition_clocks.rpt``,
+                                                   ``1000/spondee_scu/grade.log``
 Built against       ``cts-spondee_scu``            ``spondee_scu/reports/``                    b471d6c
                                                    ``5_cts_partition_clocks.rpt``,
                                                    ``spondee_scu/5_cts.log``
@@ -184,21 +191,21 @@ Each interface is given a share of its clock's period outside the block, as an
 input delay for inputs and an output delay for outputs, counted from the mean
 clock arrival at the block's registers. The block meets the rest inside. The
 share is the binding figure. The constraints round each budget up to a whole
-picosecond. The following table gives the budgets of both revisions to the
-nearest picosecond.
+picosecond. The following table gives the budgets of the three revisions to
+the nearest picosecond.
 
-==========================  =======  ==========  ======  ===========  ===========
-Interface                   Edge     Clock       Share   870 MHz      900 MHz
-==========================  =======  ==========  ======  ===========  ===========
-``elem_*``, in and out      west     core_clk    40%     460 ps       444 ps
-``probe_*``, in              west     core_clk    45%     517 ps       500 ps
-``probe_*``, out             west     core_clk    50%     575 ps       556 ps
-``ret_*``, in and out       east     core_clk    40%     460 ps       444 ps
-``wm_*``, in and out        north    core_clk    55%     632 ps       611 ps
-``axi_clk_en``, in          north    core_clk    50%     575 ps       556 ps
-``axi_*``, in and out       north    axi_clk     50%     1,149 ps     1,111 ps
-``scan_*``, in and out      south    scan_clk    40%     4,000 ps     4,000 ps
-==========================  =======  ==========  ======  ===========  ===========
+==========================  =======  ==========  ======  ===========  ===========  ===========
+Interface                   Edge     Clock       Share   870 MHz      900 MHz      1.0 GHz
+==========================  =======  ==========  ======  ===========  ===========  ===========
+``elem_*``, in and out      west     core_clk    40%     460 ps       444 ps       400 ps
+``probe_*``, in              west     core_clk    45%     517 ps       500 ps       450 ps
+``probe_*``, out             west     core_clk    50%     575 ps       556 ps       500 ps
+``ret_*``, in and out       east     core_clk    40%     460 ps       444 ps       400 ps
+``wm_*``, in and out        north    core_clk    55%     632 ps       611 ps       550 ps
+``axi_clk_en``, in          north    core_clk    50%     575 ps       556 ps       500 ps
+``axi_*``, in and out       north    axi_clk     50%     1,149 ps     1,111 ps     1,000 ps
+``scan_*``, in and out      south    scan_clk    40%     4,000 ps     4,000 ps     4,000 ps
+==========================  =======  ==========  ======  ===========  ===========  ===========
 
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every output
 to drive 4 fF. ``wm_commit`` comes from the distant reorder buffer, which is why
@@ -217,41 +224,59 @@ and the other partition. ``ret_ready`` enables the bank's retire register with
 no register of its own. The top leaves it 60% of the period inside the block,
 of which the wire from the east edge takes 5%, so 45% lies outside the bank.
 In scan shift every port has 70% of the 10 ns scan period outside. Hold is
-checked with no delay outside. The following table gives each port group with
-its shares and its budgets, outside / inside, the outside budget rounded up
-to a whole picosecond.
+checked with no delay outside.
 
-============  =================================================  =====  =======  ======  =================  =================
-Partition     Ports                                              Mode   Outside  Inside  870 MHz            900 MHz
-============  =================================================  =====  =======  ======  =================  =================
-``scu_bank``  ``elem_*`` in, ``elem_credit`` out                 func   70%      30%     805 / 344 ps       778 / 333 ps
-``scu_bank``  ``probe_*`` in and out                             func   70%      30%     805 / 344 ps       778 / 333 ps
-``scu_bank``  ``ret_valid``, ``ret_addr``, ``ret_data``,         func   70%      30%     805 / 344 ps       778 / 333 ps
+The 1.0 GHz grade re-splits one group with the top. Each ``elem_valid`` bit
+enables the two clock gates of its lane in the distribution partition, and a
+gate near the root of the tree takes its enable about 125 ps ahead of the
+registers, so at 1.0 GHz these inputs missed by 3 ps after the grade's first
+threshold swaps. The top reaches those pins with over 200 ps to spare at 1.0
+GHz, so the grade counts 60% of the period outside them, and the partition
+gets 400 ps in place of 300 ps. The grade also holds every output of the
+distribution partition to a 250 ps transition at its pin. In the 900 MHz
+layout its element address outputs were driven over wires of up to 157 um
+inside the partition, and the top's first cell on ``elem_bank_addr[29]`` saw
+295 ps at SS, 92% of the cells' 320 ps limit. With the bound, the slowest
+transition at the top is 217 ps.
+
+The following table gives each port group with its shares and its budgets,
+outside / inside, the outside budget rounded up to a whole picosecond.
+
+============  =================================================  =====  =======  ========  =================  =================  =================
+Partition     Ports                                              Mode   Outside  Inside    870 MHz            900 MHz            1.0 GHz
+============  =================================================  =====  =======  ========  =================  =================  =================
+``scu_bank``  ``elem_*`` in, ``elem_credit`` out                 func   70%      30%       805 / 344 ps       778 / 333 ps       700 / 300 ps
+``scu_bank``  ``probe_*`` in and out                             func   70%      30%       805 / 344 ps       778 / 333 ps       700 / 300 ps
+``scu_bank``  ``ret_valid``, ``ret_addr``, ``ret_data``,         func   70%      30%       805 / 344 ps       778 / 333 ps       700 / 300 ps
               ``ret_mask`` out
-``scu_bank``  ``ret_ready`` in                                   func   45%      55%     518 / 631 ps       500 / 611 ps
-``scu_bank``  ``wm_commit_valid``, ``wm_commit`` in,             func   70%      30%     805 / 344 ps       778 / 333 ps
+``scu_bank``  ``ret_ready`` in                                   func   45%      55%       518 / 631 ps       500 / 611 ps       450 / 550 ps
+``scu_bank``  ``wm_commit_valid``, ``wm_commit`` in,             func   70%      30%       805 / 344 ps       778 / 333 ps       700 / 300 ps
               ``wm_drained`` out
-``scu_bank``  ``rst_n``, ``scan_en``, ``scan_in``,                func   70%      30%     805 / 344 ps       778 / 333 ps
+``scu_bank``  ``rst_n``, ``scan_en``, ``scan_in``,                func   70%      30%       805 / 344 ps       778 / 333 ps       700 / 300 ps
               ``test_mode`` in, ``scan_out`` out
-``scu_dist``  ``elem_valid``, ``elem_addr``, ``elem_data``,      func   70%      30%     805 / 344 ps       778 / 333 ps
-              ``elem_mask``, ``elem_seq``, ``elem_idx`` in,
-              ``elem_ready`` out
-``scu_dist``  ``elem_bank_*`` out, ``elem_bank_credit`` in       func   70%      30%     805 / 344 ps       778 / 333 ps
-``scu_dist``  ``probe_valid``, ``probe_addr``, ``probe_mask``    func   70%      30%     805 / 344 ps       778 / 333 ps
+``scu_dist``  ``elem_valid`` in                                  func   70%,     30%,      805 / 344 ps       778 / 333 ps       600 / 400 ps
+                                                                        60% at   40% at
+                                                                        1.0 GHz  1.0 GHz
+``scu_dist``  ``elem_addr``, ``elem_data``, ``elem_mask``,       func   70%      30%       805 / 344 ps       778 / 333 ps       700 / 300 ps
+              ``elem_seq``, ``elem_idx`` in, ``elem_ready`` out
+``scu_dist``  ``elem_bank_*`` out, ``elem_bank_credit`` in       func   70%      30%       805 / 344 ps       778 / 333 ps       700 / 300 ps
+``scu_dist``  ``probe_valid``, ``probe_addr``, ``probe_mask``    func   70%      30%       805 / 344 ps       778 / 333 ps       700 / 300 ps
               in, ``probe_ready``, ``probe_resp_*`` out
-``scu_dist``  ``probe_bank_*`` out, ``probe_bank_resp_*`` in     func   70%      30%     805 / 344 ps       778 / 333 ps
-``scu_dist``  ``rst_n``, ``scan_en``, ``scan_in``,                func   70%      30%     805 / 344 ps       778 / 333 ps
+``scu_dist``  ``probe_bank_*`` out, ``probe_bank_resp_*`` in     func   70%      30%       805 / 344 ps       778 / 333 ps       700 / 300 ps
+``scu_dist``  ``rst_n``, ``scan_en``, ``scan_in``,                func   70%      30%       805 / 344 ps       778 / 333 ps       700 / 300 ps
               ``test_mode`` in, ``scan_out`` out
-both          every port but ``clk``, in and out                 shift  70%      30%     7,000 / 3,000 ps   7,000 / 3,000 ps
-============  =================================================  =====  =======  ======  =================  =================
+both          every port but ``clk``, in and out                 shift  70%      30%       7,000 / 3,000 ps   7,000 / 3,000 ps   7,000 / 3,000 ps
+============  =================================================  =====  =======  ========  =================  =================  =================
 
 The functional shares come from ``constraints/scu_bank.sdc`` and
-``constraints/scu_dist.sdc``, the shift shares from their ``.shift.sdc`` twins,
-and the 900 MHz constraints in ``constraints/eco/`` read these files with the
-core period set to 1,111.1 ps. The sign-off configurations are
-``signoff/scu_bank.toml``, ``signoff/scu_dist.toml`` and their ``_900``
-twins, which hold the same shares by mode. The ECO revision needed no
-re-split of these budgets.
+``constraints/scu_dist.sdc``, the shift shares from their ``.shift.sdc`` twins.
+The 900 MHz constraints in ``constraints/eco/`` read these files with the
+core period set to 1,111.1 ps, and the grade's in ``constraints/1000/`` with
+1,000 ps, where ``scu_dist_ports.sdc`` then sets the re-split budget and the
+output transition. The sign-off configurations are ``signoff/scu_bank.toml``,
+``signoff/scu_dist.toml`` and their ``_900`` and ``_1000`` twins, which hold
+the same shares by mode. The ECO revision needed no re-split of these
+budgets.
 
 
 6 Pins and Layers
@@ -284,7 +309,7 @@ reverse: M7 is blocked over every column outside the stripes, and the stripes
 themselves are left open, so that the chip's router can place the refill
 buses there and nowhere else on M7. The following table gives the figures of
 the reservation. The floorplan script sets them, and the layout database and
-the built LEF of both revisions agree with it.
+the built LEF of the three revisions agree with it.
 
 =========================  ======================================================
 Figure                     Value
@@ -346,7 +371,7 @@ The SRAMs' M4 supply pins are joined by M5 straps.
 ---------------
 
 The following table gives the supply pins of the top's LEF, which are the same
-in both revisions. The x figures are the west edges of the straps.
+in all three revisions. The x figures are the west edges of the straps.
 
 =====  =====  ========  =====  ========================================  ==========================
 Net    Layer  Width     Count  x                                         y
@@ -377,77 +402,87 @@ drop in the chip's grid above M7 is outside this budget. The sign-off
 command measures each level from ideal supplies at its own pins, and the
 project's target check (``scripts/targets.py``) adds each partition's drop to
 the top's. The following table gives the shares and the measured drops of
-both revisions, VDD / VSS, with the commit of the layout flow that made each
-level's layout.
+the three revisions, VDD / VSS, with the commit of the layout flow that made
+each level's layout.
 
-=====================  =====  =======  ================  ================  ==================
-Level                  Share  Limit    870 MHz           900 MHz           Layouts
-=====================  =====  =======  ================  ================  ==================
-``spondee_scu``        2%     12.6 mV  1.703% / 1.777%   1.742% / 1.818%   b471d6c, 201b18f
-``scu_bank``           1%     6.3 mV   0.397% / 0.413%   0.406% / 0.422%   9054ad3, 7ab8c25
-``scu_dist``           1%     6.3 mV   0.116% / 0.116%   0.120% / 0.120%   9054ad3, 7ab8c25
-bank and top, summed   3%     18.9 mV  2.100% / 2.190%   2.148% / 2.240%
-distribution and top,  3%     18.9 mV  1.819% / 1.893%   1.862% / 1.938%
+=====================  =====  =======  ================  ================  ================  ==========================
+Level                  Share  Limit    870 MHz           900 MHz           1.0 GHz           Layouts
+=====================  =====  =======  ================  ================  ================  ==========================
+``spondee_scu``        2%     12.6 mV  1.703% / 1.777%   1.742% / 1.818%   1.877% / 1.959%   b471d6c, 201b18f, 44fa3f3
+``scu_bank``           1%     6.3 mV   0.397% / 0.413%   0.406% / 0.422%   0.433% / 0.450%   9054ad3, 7ab8c25, 44fa3f3
+``scu_dist``           1%     6.3 mV   0.116% / 0.116%   0.120% / 0.120%   0.133% / 0.133%   9054ad3, 7ab8c25, 44fa3f3
+bank and top, summed   3%     18.9 mV  2.100% / 2.190%   2.148% / 2.240%   2.310% / 2.409%
+distribution and top,  3%     18.9 mV  1.819% / 1.893%   1.862% / 1.938%   2.011% / 2.092%
 summed
-=====================  =====  =======  ================  ================  ==================
+=====================  =====  =======  ================  ================  ================  ==========================
 
 The level figures are the sign-off command's ``ir`` check in each
 configuration's report (``build/signoff/CONFIG/report.json``), from the
-recorded sign-off runs of ``signoff/LEVEL.toml`` and ``signoff/LEVEL_900.toml``
-on those layouts. The sums are those of ``make own-checks``
-(``build/checks/targets.rpt``) and ``make own-checks-eco``
-(``build/checks/eco/targets.rpt``), which read the same reports. The clean
+recorded sign-off runs of ``signoff/LEVEL.toml``, ``signoff/LEVEL_900.toml``
+and ``signoff/LEVEL_1000.toml`` on those layouts. The sums are those of
+``make own-checks`` (``build/checks/targets.rpt``), ``make own-checks-eco``
+(``build/checks/eco/targets.rpt``) and ``make own-checks-1000``
+(``build/checks/1000/targets.rpt``), which read the same reports. At 1.0 GHz
+the top's own drop comes within 0.041 points of its 2% share, because every
+level draws more current. The clean
 rebuild of commit f9e0f75 and the release run of commit 6aa3b35 (``make
 signoff``) gave every figure again. The
-worst point inside a bank lies at its data SRAM, 2.89 mV on VSS at 870 MHz
-and 2.95 mV at 900 MHz, and the worst point of the top's grid at ``u_bank0``,
-12.4 mV and 12.7 mV.
+worst point inside a bank lies at its data SRAM, 2.89 mV on VSS at 870 MHz,
+2.95 mV at 900 MHz and 3.15 mV at 1.0 GHz, and the worst point of the top's
+grid at ``u_bank0``, 12.4 mV, 12.7 mV and 13.7 mV.
 
 The drop analysis takes each SRAM at the power of its typical view in the
 testbench's workload with the 3 mW of the sign-off configuration added, 7.87
-mW and 7.83 mW for a bank's data and tag SRAM at 870 MHz, and 8.03 mW and 7.99
-mW at 900 MHz. The top takes each partition at the power of its own run, which
+mW and 7.83 mW for a bank's data and tag SRAM at 870 MHz, 8.03 mW and 7.99
+mW at 900 MHz, and 8.58 mW and 8.54 mW at 1.0 GHz. The top takes each partition at the power of its own run, which
 includes these. The drops rest on that estimate (section 10).
 
 
 9 Hand-Off Views
 ================
 
-``make handoff`` builds the views of every level of both revisions and gathers
-each level's into ``build/handoff/REVISION/LEVEL/``, where REVISION is ``base``
-for the 870 MHz base and ``900`` for the 900 MHz ECO revision. The base is
-built from ``build/LEVEL/`` and the ECO revision from ``build/eco/LEVEL/``. The
-following table gives the files of one level, with paths under its folder.
-The partitions' folders are handed off with the top's.
+``make handoff`` builds the views of every level of the three revisions and
+gathers each level's into ``build/handoff/REVISION/LEVEL/``, where REVISION is
+``base`` for the 870 MHz base, ``900`` for the 900 MHz ECO revision and
+``1000`` for the 1.0 GHz grade. They are built from ``build/LEVEL/``,
+``build/eco/LEVEL/`` and ``build/1000/LEVEL/``. The following table gives the
+files of one level, with paths under its folder. The partitions' folders are
+handed off with the top's.
 
 =======================  ========  ========================================  ==============================================
 View                     Revision  File                                      Content
 =======================  ========  ========================================  ==============================================
-GDS                      both      ``LEVEL.gds``                             Layout, with the partitions and SRAMs merged
+GDS                      all       ``LEVEL.gds``                             Layout, with the partitions and SRAMs merged
                                                                              in at the top
-LEF                      both      ``LEVEL.lef``                             Abstract with outline, pins, supply pins and
+LEF                      all       ``LEVEL.lef``                             Abstract with outline, pins, supply pins and
                                                                              obstructions. At the top, M7 is left open
                                                                              over the reserved stripes (section 7).
-Liberty                  both      ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,       Timing model of one corner, written in a
+Liberty                  all       ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,       Timing model of one corner, written in a
                                    ``LEVEL_FF.lib``                          session of its own from constraints without
                                                                              a driving cell
-Netlist                  both      ``LEVEL.v``                               Verilog netlist after routing, or after the
+Netlist                  all       ``LEVEL.v``                               Verilog netlist after routing, or after the
                                                                              ECO round
-SPEF                     both      ``LEVEL.spef``                            Extracted parasitics of the kit's one RC set,
+SPEF                     all       ``LEVEL.spef``                            Extracted parasitics of the kit's one RC set,
                                                                              which every corner reads
-Source constraints       both      ``constraints/scu_common.sdc``,           Constraints of each mode at 870 MHz. They
+Source constraints       all       ``constraints/scu_common.sdc``,           Constraints of each mode at 870 MHz. They
                                    ``LEVEL.sdc``, ``LEVEL.func.sdc``,        read the sign-off installation and count the
                                    ``LEVEL.shift.sdc``                       port budgets from the clock tree of the
                                                                              layout that they are timed with.
 Source constraints       900       ``constraints/eco/LEVEL.sdc``,            The 900 MHz period, set before the base files
                                    ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``   beside them are read
-Standalone constraints   both      ``constraints_standalone/``               Constraints of one mode and one corner that
+Source constraints       1000      ``constraints/1000/LEVEL.sdc``,           The 1,000 ps period, set before the base files
+                                   ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``,  are read, and the distribution's re-split
+                                   ``scu_dist_ports.sdc``                    budget and output transition (section 5.1)
+Standalone constraints   all       ``constraints_standalone/``               Constraints of one mode and one corner that
                                    ``LEVEL.MODE.CORNER.sdc``, with MODE      read alone (section 9.1)
                                    ``func`` or ``shift`` and CORNER ``SS``
                                    or ``FF``
 ECO scripts              900       ``eco.tcl``, ``top_eco.tcl``,             The ECO rounds of the partitions and the top,
                                    ``LEVEL_eco.tcl``                         in ``build/handoff/900/scripts/`` beside the
                                                                              levels' folders
+Grade scripts            1000      ``eco.tcl``, ``top_eco.tcl``,             The grade's rounds, the same scripts with the
+                                   ``LEVEL_grade_1000.tcl``                  grade's settings, in
+                                                                             ``build/handoff/1000/scripts/``
 =======================  ========  ========================================  ==============================================
 
 9.1 Standalone Constraints
@@ -474,7 +509,8 @@ the same final netlist and SPEF, in two OpenSTA sessions with the one corner
 loaded, and writes the table ``build/handoff-sdc/compare.txt``. A row fails
 when the worst setup or hold slack, or the worst slack through any port,
 differs by more than 1 ps, or when a figure is missing. On the layouts handed
-off all 24 rows pass, and no difference exceeds 0.001 ps. The SPEF is the
+off all 36 rows pass. No difference exceeds 0.001 ps in the first two
+revisions, nor 0.006 ps in the grade. The SPEF is the
 flow's and not the one that sign-off extracts, so these slacks are not the
 sign-off figures. ``make check-handoff-sdc-bad`` moves the bank's
 ``ret_ready`` budget 5 ps later in one file, and the comparison fails on that
@@ -495,49 +531,59 @@ The bank times it at SS, TT and FF with that view, and the constraints derate
 its cell delays by 10% (0.90 early, 1.10 late), twice the OCV of the other
 cells, to cover the corners that it lacks. Its power has no corner
 either, and the sign-off configurations add 3 mW to each SRAM. The following
-table gives the figures that rest on that view, for both revisions, with how
-each is covered and where it is quoted.
+table gives the figures that rest on that view, for the three revisions,
+with how each is covered and where it is quoted.
 
-================================  ================  ================  ================  ==================
-Figure                            870 MHz           900 MHz           Cover             Quoted in
-================================  ================  ================  ================  ==================
-Worst setup on an SRAM path at    +66.1 ps          +47.7 ps          10% derate on     this section
-SS, from the tag SRAM's read                                          both SRAMs
+================================  ================  ================  ================  ================  ==================
+Figure                            870 MHz           900 MHz           1.0 GHz           Cover             Quoted in
+================================  ================  ================  ================  ================  ==================
+Worst setup on an SRAM path at    +66.1 ps          +47.7 ps          +43.6 ps          10% derate on     this section
+SS, from the tag SRAM's read                                                            both SRAMs
 data to the data SRAM's read
 address
-Worst setup on an SRAM path at    +428.4 ps         +391.1 ps         10% derate on     this section
-FF, between the same SRAMs                                            both SRAMs
-Worst hold into an SRAM input at  +24.4 ps          +24.4 ps          10% derate, 6 ps  this section
-FF (``waddr_in``)                                                     routed hold
-                                                                      margin
-Hold repair on the SRAM inputs    138 of the 288    unchanged, the    10% derate, 6 ps  this section
-                                  input pins of a   round added no    routed hold
-                                  bank's two SRAMs  hold cell in the  margin
-                                  behind 145 hold   bank
+Worst setup on an SRAM path at    +428.4 ps         +391.1 ps         +326.3 ps         10% derate on     this section
+FF, between the same SRAMs                                                              both SRAMs
+Worst hold into an SRAM input at  +24.4 ps          +24.4 ps          +10.8 ps          10% derate, 6 ps  this section
+FF (``waddr_in``)                                                                       routed hold
+                                                                                        margin
+Hold repair on the SRAM inputs    138 of the 288    unchanged, the    unchanged, the    10% derate, 6 ps  this section
+                                  input pins of a   round added no    round added no    routed hold
+                                  bank's two SRAMs  hold cell in the  hold cell in the  margin
+                                  behind 145 hold   bank              bank
                                   cells
-SRAM power in the workload        7.87 and 7.83 mW  8.03 and 7.99 mW  3 mW added to     section 8.2
-(data, tag)                                                           each SRAM
-Bank power                        19.65 mW, of it   20.11 mW, of it   3 mW added to     run records of the
-                                  15.70 mW in the   16.02 mW in the   each SRAM         sign-off runs
-                                  SRAMs             SRAMs
-Static drop inside a bank, VSS    0.413%, worst at  0.422%, worst at  3 mW added to     section 8.2,
-                                  the data SRAM     the data SRAM     each SRAM         README
-Summed drop, bank and top, VSS    2.190%            2.240%            3 mW added to     section 8.2,
-                                                                      each SRAM         README
-Arcs of the partitions' views     none              none              not needed        this section
+SRAM power in the workload        7.87 and 7.83 mW  8.03 and 7.99 mW  8.58 and 8.54 mW  3 mW added to     section 8.2
+(data, tag)                                                                             each SRAM
+Bank power                        19.65 mW, of it   20.11 mW, of it   21.67 mW, of it   3 mW added to     run records of the
+                                  15.70 mW in the   16.02 mW in the   17.12 mW in the   each SRAM         sign-off runs
+                                  SRAMs             SRAMs             SRAMs
+Static drop inside a bank, VSS    0.413%, worst at  0.422%, worst at  0.450%, worst at  3 mW added to     section 8.2,
+                                  the data SRAM     the data SRAM     the data SRAM     each SRAM         README
+Summed drop, bank and top, VSS    2.190%            2.240%            2.409%            3 mW added to     section 8.2,
+                                                                                        each SRAM         README
+Arcs of the partitions' views     none              none              none              not needed        this section
 through an SRAM
-================================  ================  ================  ================  ==================
+================================  ================  ================  ================  ================  ==================
 
-The timing figures come from the sign-off command's timing check of each
-bank configuration in the clean rebuild of commit f9e0f75, in functional mode,
-and the power figures from its power check in the same runs. The hold cells
-were counted in the bank's final netlist, ahead of the SRAM input pins. The
-900 MHz round changed ten of the bank's cells and added none.
+The timing figures of the first two revisions come from the sign-off
+command's timing check of each bank configuration in the clean rebuild of
+commit f9e0f75, in functional mode, and the power figures from its power
+check in the same runs. The 1.0 GHz timing figures come from a timing
+session on the grade's bank layout with the SPEF that its sign-off run
+extracted for each corner, and its power figures from that run's power
+check. The hold cells were counted in the bank's final netlist, ahead of the
+SRAM input pins. The 900 MHz round changed ten of the bank's cells and added
+none. The grade's round added none either, but its threshold swaps on the
+allocation path sped up the write address, and the worst hold into an SRAM
+input fell from 24.4 ps to 10.8 ps, from ``u_alloc.alloc_index[0]`` to
+``waddr_in[0]`` of the data SRAM. The sign-off command's hold item of the
+grade is that path (+10.9 ps).
 
 No arc of the partitions' timing views passes through an SRAM. Every bank
 input but ``ret_ready`` ends at a boundary register, ``ret_ready`` ends at the
 retire registers and the retire output clock gate, and every bank output is
-driven by a register, as traced in the final netlists of both revisions. The
-``minimum_period`` of the bank views' ``clk`` pin at SS (1,106.9 ps at 870 MHz,
-1,089.8 ps at 900 MHz) matches the period less the slack of the allocator
-loop in the flow's own timing (42.5 ps and 21.3 ps), not an SRAM path.
+driven by a register, as traced in the final netlists of the first two
+revisions. The grade keeps that logic, as its sign-off ``frozen`` check shows,
+and adds no cell in the bank. The ``minimum_period`` of the bank views'
+``clk`` pin at SS (1,106.9 ps at 870 MHz, 1,089.8 ps at 900 MHz, 981.0 ps at
+1.0 GHz) matches the period less the worst slack in the flow's own timing
+(42.5 ps, 21.3 ps and 19.0 ps), not an SRAM path.

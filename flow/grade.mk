@@ -6,7 +6,7 @@ GRADE_LEVELS := scu_bank scu_dist
 GRADE_BUILD  := $(BUILD)/1000
 GRADE_SDC    := constraints/1000
 
-.PHONY: grade grade-gds grade-views grade-before grade-after
+.PHONY: grade grade-gds grade-views grade-before grade-after grade-slews
 
 grade: $(addprefix grade-,$(GRADE_LEVELS)) grade-spondee_scu
 grade-gds: $(addprefix grade-gds-,$(GRADE_LEVELS)) grade-gds-spondee_scu
@@ -146,3 +146,21 @@ grade-before:
 grade-after:
 	@$(foreach level,$(GRADE_LEVELS),$(call grade_classes,$(level),$(GRADE_BUILD)/$(level),,$(GRADE_BUILD)/after) &&) \
 	$(call grade_classes,$(TOP_LEVEL),$(GRADE_TOP_BUILD),$(GRADE_BUILD),$(GRADE_BUILD)/after)
+
+# ---------------------------------------------------------------- top transitions
+# The ten slowest transitions of the top at SS, with driver and wire length,
+# on the 900 MHz layout and on the grade's
+# $(call grade_slews,LAYOUT FOLDER,VIEWS,SDC FOLDER,REPORT)
+define grade_slews
+mkdir -p $(dir $(4)); \
+LEVEL=$(TOP_LEVEL) BUILD_DIR=$(dir $(4)) NETLIST=$(TOP_BUILD)/synth/synth.v SDC=$(3)/$(TOP_LEVEL).sdc \
+  FUNC_SDC=$(3)/$(TOP_LEVEL).func.sdc DATABASE=$(1)/final/$(TOP_LEVEL).odb SPEF=$(1)/final/$(TOP_LEVEL).spef \
+  REPORT=$(4) CORNERS=SS PARTITION_BUILD=$(2) \
+  $(PNR_RUN) flow/lib/top_slews.tcl > $(4:.rpt=.log) 2>&1 \
+  || { grep -h -B2 -A20 "^Error" $(4:.rpt=.log) | head -40; exit 1; }; \
+cat $(4)
+endef
+
+grade-slews:
+	@$(call grade_slews,$(TOP_ECO_BUILD),$(ECO_BUILD),constraints/eco,$(GRADE_BUILD)/slews/900.rpt)
+	@$(call grade_slews,$(GRADE_TOP_BUILD),$(GRADE_BUILD),$(GRADE_SDC),$(GRADE_BUILD)/slews/1000.rpt)

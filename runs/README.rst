@@ -55,6 +55,13 @@ release 1.0, 870 MHz         6aa3b35    spondee_scu  sign-off     +121.7 ps   0 
 release 1.0, 900 MHz         6aa3b35    scu_bank     sign-off     +38.2 ps    0          +11.6 ps  0        0 / 4,629     2026-12-21-release-1.0.rst
 release 1.0, 900 MHz         6aa3b35    scu_dist     sign-off     +21.1 ps    0          +11.4 ps  0        0 / 4,132     2026-12-21-release-1.0.rst
 release 1.0, 900 MHz         6aa3b35    spondee_scu  sign-off     +99.6 ps    0          +11.5 ps  0        0 / 1,324     2026-12-21-release-1.0.rst
+900 MHz layout at 1.0 GHz    44fa3f3    scu_bank     routed       -85.8 ps    -12.4 ns   +12.2 ps  n/a      n/a           2026-12-21-grade-1000-scu_bank.rst
+900 MHz layout at 1.0 GHz    44fa3f3    scu_dist     routed       -39.8 ps    -1.03 ns   +12.5 ps  n/a      n/a           2026-12-21-grade-1000-scu_dist.rst
+900 MHz layout at 1.0 GHz    44fa3f3    spondee_scu  routed       -7.4 ps     -12.9 ps   +11.8 ps  n/a      n/a           2026-12-21-grade-1000-spondee_scu.rst
+grade, first round           e3d7a24+   scu_dist     routed       -3.3 ps     -4.7 ps    +7.7 ps   n/a      n/a           2026-12-21-grade-1000-scu_dist.rst
+1.0 GHz grade                44fa3f3    scu_bank     sign-off     +27.1 ps    0          +10.9 ps  0        0 / 4,629     2026-12-21-grade-1000-scu_bank.rst
+1.0 GHz grade                44fa3f3    scu_dist     sign-off     +14.8 ps    0          +7.6 ps   0        0 / 4,133     2026-12-21-grade-1000-scu_dist.rst
+1.0 GHz grade                44fa3f3    spondee_scu  sign-off     +26.8 ps    0          +11.5 ps  0        0 / 1,325     2026-12-21-grade-1000-spondee_scu.rst
 ===========================  =========  ===========  ===========  ==========  =========  ========  =======  ============  ==========================================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of

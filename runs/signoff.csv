@@ -16,6 +16,23 @@ scu_bank,setup_slack_ns,0.059049
 scu_bank,synth_cells,22769
 scu_bank,timed_endpoints,28448
 scu_bank,wire_length_um,239311
+scu_bank_1000,bench_cycles,6863
+scu_bank_1000,bench_elem_per_cycle,4
+scu_bank_1000,bench_probe_latency,8
+scu_bank_1000,bench_probe_per_cycle,4
+scu_bank_1000,bench_retire_per_cycle,4
+scu_bank_1000,cell_area_um2,4629.18
+scu_bank_1000,core_area_um2,9859
+scu_bank_1000,die_area_um2,10150
+scu_bank_1000,excepted_endpoints,0
+scu_bank_1000,exceptions,4
+scu_bank_1000,hold_slack_ns,0.010905
+scu_bank_1000,period_ns,1
+scu_bank_1000,power_mw,21.6692
+scu_bank_1000,setup_slack_ns,0.027147
+scu_bank_1000,synth_cells,22769
+scu_bank_1000,timed_endpoints,28448
+scu_bank_1000,wire_length_um,239345
 scu_bank_900,bench_cycles,6863
 scu_bank_900,bench_elem_per_cycle,4
 scu_bank_900,bench_probe_latency,8
@@ -50,6 +67,23 @@ scu_dist,setup_slack_ns,0.015263
 scu_dist,synth_cells,19779
 scu_dist,timed_endpoints,23516
 scu_dist,wire_length_um,228197
+scu_dist_1000,bench_cycles,6863
+scu_dist_1000,bench_elem_per_cycle,4
+scu_dist_1000,bench_probe_latency,8
+scu_dist_1000,bench_probe_per_cycle,4
+scu_dist_1000,bench_retire_per_cycle,4
+scu_dist_1000,cell_area_um2,4132.98
+scu_dist_1000,core_area_um2,7230.66
+scu_dist_1000,die_area_um2,7470
+scu_dist_1000,excepted_endpoints,0
+scu_dist_1000,exceptions,4
+scu_dist_1000,hold_slack_ns,0.007557
+scu_dist_1000,period_ns,1
+scu_dist_1000,power_mw,5.0319
+scu_dist_1000,setup_slack_ns,0.014768
+scu_dist_1000,synth_cells,19779
+scu_dist_1000,timed_endpoints,23516
+scu_dist_1000,wire_length_um,228232
 scu_dist_900,bench_cycles,6863
 scu_dist_900,bench_elem_per_cycle,4
 scu_dist_900,bench_probe_latency,8
@@ -85,6 +119,24 @@ spondee_scu,setup_slack_ns,0.121726
 spondee_scu,synth_cells,4888
 spondee_scu,timed_endpoints,9768
 spondee_scu,wire_length_um,91681.3
+spondee_scu_1000,bench_cycles,6863
+spondee_scu_1000,bench_elem_per_cycle,4
+spondee_scu_1000,bench_probe_latency,8
+spondee_scu_1000,bench_probe_per_cycle,4
+spondee_scu_1000,bench_retire_per_cycle,4
+spondee_scu_1000,cell_area_um2,1324.88
+spondee_scu_1000,core_area_um2,60828.3
+spondee_scu_1000,die_area_um2,61404
+spondee_scu_1000,excepted_endpoints,4
+spondee_scu_1000,exceptions,10
+spondee_scu_1000,hold_slack_ns,0.011466
+spondee_scu_1000,max_delays_ns,0.6
+spondee_scu_1000,period_ns,1
+spondee_scu_1000,power_mw,94.5175
+spondee_scu_1000,setup_slack_ns,0.026804
+spondee_scu_1000,synth_cells,4888
+spondee_scu_1000,timed_endpoints,9768
+spondee_scu_1000,wire_length_um,91704.3
 spondee_scu_900,bench_cycles,6863
 spondee_scu_900,bench_elem_per_cycle,4
 spondee_scu_900,bench_probe_latency,8

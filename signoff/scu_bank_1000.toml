@@ -15,7 +15,7 @@ gds   = "build/1000/scu_bank/final/scu_bank.gds"
 # layout. Placement and the clock tree may change inside the level; the
 # logic, the pins and the outline may not.
 [frozen]
-start = "build/1000/scu_bank/final/scu_bank.def"
+start = "build/eco/scu_bank/final/scu_bank.def"
 keep  = ["logic", "pins", "pin_order", "outline"]
 
 # ---------------------------------------------------------------- memories

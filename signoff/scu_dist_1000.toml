@@ -15,7 +15,7 @@ gds   = "build/1000/scu_dist/final/scu_dist.gds"
 # layout. Placement and the clock tree may change inside the level; the
 # logic, the pins and the outline may not.
 [frozen]
-start = "build/1000/scu_dist/final/scu_dist.def"
+start = "build/eco/scu_dist/final/scu_dist.def"
 keep  = ["logic", "pins", "pin_order", "outline"]
 
 # ---------------------------------------------------------------- memories

@@ -9,7 +9,8 @@ back, and an AXI4-Lite port holds control, status and counters.
 
 The block is built in ASAP7 as three levels: the top `spondee_scu`, four `scu_bank` partitions with two
 `fakeregfile_128x64` SRAMs each, and one `scu_dist` partition. It is signed off at 870 MHz (SS, 0.63 V,
-100 C); a timing ECO raises it to 900 MHz.
+100 C); a timing ECO raises it to 900 MHz, and a 1.0 GHz grade is made from the routed 900 MHz layouts in the
+same floorplan.
 
 ![Routed top level](runs/images/spondee_scu.png)
 
@@ -38,6 +39,12 @@ estimates.
 | Core clock, ECO revision | 900 MHz at SS by a timing ECO, every level | bank +38.2 ps, distribution +21.1 ps, top +99.6 ps; flat +34.2 ps; hold +11.6, +11.4, +11.5 ps, flat +11.3 ps | sign-off `slack` of the `_900` configurations; `make own-checks-eco` | met |
 | ECO changes | at most 4% of instances per level | bank 10 (0.03%), distribution 54 (0.20%), top 20 (0.17%); none moved or removed | ECO round logs, sign-off `frozen` | met |
 | SLVT share, ECO revision | at most 25% of cells across the block | 0.03% (54 of 157,661) | `make own-checks-eco` | met |
+| Core clock, 1.0 GHz grade | 1.000 ns at SS, every level, setup uncertainty 30 ps | bank +27.1 ps, distribution +14.8 ps, top +26.8 ps; flat +22.2 ps; hold +10.9, +7.6, +11.5 ps, flat +7.6 ps | sign-off `slack` of the `_1000` configurations; `make own-checks-1000` (grade runs of commit 44fa3f3, `runs/2026-12-21-grade-1000-*.rst`) | met |
+| Grade changes | no bound; counted and proved equal to the RTL | bank 465 (1.57%), distribution 319 (1.16%, 7 added), top 35 (0.29%, 10 added); each one scripted round on the routed 900 MHz layout, `equiv` and `rtl` passed | grade round logs, sign-off `frozen`, `equiv`, `rtl` (grade runs) | met |
+| Port budgets, 1.0 GHz grade | the same shares of the period: lanes and retires 400 ps, probes in 450 ps, responses 500 ps, watermark 550 ps, AXI4-Lite 1.0 ns | held at the top; the distribution's `elem_valid` re-split to 60% outside (`doc/integration.rst` section 5.1) | sign-off `slack` and port budgets (grade runs) | met |
+| SLVT share, 1.0 GHz grade | at most 25% of cells across the block | 0.61% (956 of 157,678) | `make own-checks-1000` (grade runs) | met |
+| Static IR drop, 1.0 GHz grade | at most 3% per rail, shared | bank 0.45%, distribution 0.13%, top 1.96% (share 2%); worst sum 2.41% (bank VSS) | sign-off `ir`, `make own-checks-1000` (grade runs) | met |
+| Power | no target; reported | bank 19.65, 20.11, 21.67 mW; distribution 4.37, 4.52, 5.03 mW; top with its partitions 85.42, 87.48, 94.52 mW (870 MHz, 900 MHz, 1.0 GHz; TT, workload, 3 mW added to each SRAM) | sign-off `power` of the recorded runs (`runs/signoff.csv`) | estimate |
 | Elements accepted | at least 3.95 a cycle, spread addresses | 4.00 | bench `workload` | met |
 | Retires | at least 3.95 a cycle | 4.00 | bench `workload` | met |
 | Probes answered | at least 3.95 a cycle | 4.00 | bench `workload` | met |
@@ -52,9 +59,9 @@ estimates.
 | M7 reservation | one third of the tracks, evenly spread | 17 stripes, 4.8 um on a 14.4 um pitch, 34.3% | `check-floorplan-spondee_scu` | met |
 | Static IR drop | at most 3% per rail, shared | bank 0.41%, distribution 0.12%, top 1.78%; worst sum 2.19% (bank VSS), 2.24% in the ECO revision | sign-off `ir`, `make targets` | met |
 | Layers | partitions M1 to M6, top M1 to M7 | held | sign-off `routing` | met |
-| Slew, capacitance | Liberty's limits | clean at every level of both revisions; worst top slew 311 ps (294 ps in the ECO revision) against 320 ps | sign-off `electrical` | met |
+| Slew, capacitance | Liberty's limits | clean at every level of the three revisions; worst top slew 311 ps (294 ps in the ECO revision, 216 ps in the grade, whose distribution outputs are held to 250 ps) against 320 ps | sign-off `electrical`; grade: `make grade-slews` | met |
 | Clock tree across the hierarchy | no target; handed to integration | insertion to registers at SS: top 371.3 ps, banks 357.6 to 376.4 ps, distribution 391.0 ps (FF: 217.9, 207.8 to 218.3, 232.4 ps); spread of the means 33.5 ps at SS, 24.6 ps at FF; the same in both revisions | top clock report of the finish stage and of the ECO round (`doc/integration.rst` section 2.1) | reported |
-| Standalone hand-off constraints | same worst setup and hold slack as the source constraints, within 1 ps | 24 of 24 level, revision, mode and corner rows within 0.001 ps, every port too | `make check-handoff-sdc` | met |
+| Standalone hand-off constraints | same worst setup and hold slack as the source constraints, within 1 ps | 24 of 24 level, revision, mode and corner rows within 0.001 ps, every port too; with the grade, 36 of 36 within 0.006 ps (main build, commit 44fa3f3 layouts) | `make check-handoff-sdc` | met |
 | Scan | every flop on a chain, 24 chains at the ports | 33,975 scan flops on 24 chains, each shifted end to end | `make scan-sim` | met |
 | No unknown control output after reset | four-state simulation | all ten control outputs known from edge 8 of reset | `make four-state` | met |
 | DRC, LVS | no class of error beyond a stock block's | 0 markers, LVS clean at every level | sign-off `drc`, `lvs` | met |
@@ -108,6 +115,21 @@ tree figures, the port budgets, the stripes, the supply pins and the drop shares
 The run records in `runs/` give the cause and fix of each decision, and `runs/README.rst` gives the table of runs.
 
 
+## 1.0 GHz grade
+
+The 1.0 GHz grade is the same block in the same slot of the chip: outline, pins, partitions, channels, M7
+reservation, supply grids, SRAM places and the RTL of release 1.0 are unchanged, and both released revisions
+still rebuild bit for bit. Timed at 1.0 GHz, the routed 900 MHz layouts missed by 85.8 ps in the bank (allocator
+loop, insertion compares and SRAM paths), 39.8 ps in the distribution partition (crossbar queues and lane
+ports) and 7.4 ps at the top (event counters). Every class is gate delay with short wires, so each level got
+one scripted round on its routed database (`flow/lib/eco.tcl`, `flow/lib/top_eco.tcl`, settings in
+`flow/LEVEL/grade_1000.tcl`, constraints in `constraints/1000/`), with the clock tree held. The distribution
+partition's lane valids were re-split with the top to 60% of the period outside, since they enable clock
+gates that take their enable 125 ps ahead of the registers, and its outputs are held to a 250 ps transition,
+which took the top's slowest transition from 92% to 68% of the limit. The three `_1000` configurations gave
+SIGNOFF PASS and `make own-checks-1000` passed, in the main build on the layouts of commit 44fa3f3. The run
+records are `runs/2026-12-21-grade-1000-*.rst`, and `runs/images/spondee_scu_1000.png` is the grade's top.
+
 ## Layout of the repository
 
 | Folder | Content |
@@ -115,7 +137,7 @@ The run records in `runs/` give the cause and fix of each decision, and `runs/RE
 | `rtl/` | SystemVerilog RTL, one module per file: `common/` wrappers and package, `bank/`, `dist/`, `top/` |
 | `model/` | reference model (`ref/`), SRAM simulation model (`macro/`), Murphi protocol models (`murphi/`) |
 | `tb/` | self-checking top-level testbench and its runs |
-| `constraints/` | SDC of each level and mode (`func`, `shift`) |
+| `constraints/` | SDC of each level and mode (`func`, `shift`); the 900 MHz revision's in `eco/`, the 1.0 GHz grade's in `1000/` |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and views, per level and shared (`lib/`) |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks: floorplan and scan targets, scan shift and four-state simulation, flat timing, SLVT share and summed IR drop, and the CI script |
@@ -134,10 +156,11 @@ ASAP7 platform from `$FLOW_HOME/platforms/asap7`. `make help` lists the targets.
 | `make ci` | what CI runs on every landing: sign-off function checks and mutants of every level, the partitions through placement with the floorplan check, equivalence of the placed bank, early constraint checks |
 | `make model` | both Murphi models (outside CI; needs the Debian package `rumur`) |
 | `make gds views gds-spondee_scu views-spondee_scu` | every level to GDS, and the LEF and Liberty views of every level |
-| `make signoff` | both revisions from their sources to GDS, then the sign-off command with its release bars on every level of each, then the own checks of each revision (`RECORD=--record` writes `runs/signoff.csv`) |
+| `make signoff` | the three revisions from their sources to GDS, then the sign-off command with its release bars on every level of each, then the own checks of each revision (`RECORD=--record` writes `runs/signoff.csv`) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, source and standalone SDC of every level and revision in `build/handoff/` |
 | `make handoff-sdc`, `make check-handoff-sdc` | the standalone constraints of every level, revision, mode and corner, and their comparison with the source constraints (`build/handoff-sdc/compare.txt`) |
 | `make eco`, `make eco-spondee_scu` | the 900 MHz timing ECO rounds on the routed base layouts, with their GDS and views in `build/eco/` |
-| `make own-checks`, `make own-checks-eco` | scan shift simulation of every chain, four-state simulation, flat timing across the hierarchy, SLVT share, floorplan utilization and summed IR drop, for the base and the ECO revision |
+| `make grade` | the 1.0 GHz grade's rounds on the routed 900 MHz layouts, with their GDS and views in `build/1000/`; `make grade-before`, `grade-after` and `grade-slews` give its timing by path class and the top's slowest transitions |
+| `make own-checks`, `make own-checks-eco`, `make own-checks-1000` | scan shift simulation of every chain, four-state simulation, flat timing across the hierarchy, SLVT share, floorplan utilization and summed IR drop, for the base, the ECO revision and the grade |
 
 `build/` holds every result and is never committed.
