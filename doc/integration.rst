@@ -411,7 +411,7 @@ Level                  Share  Limit    870 MHz           900 MHz           1.0 G
 ``spondee_scu``        2%     12.6 mV  1.703% / 1.777%   1.742% / 1.818%   1.877% / 1.959%   b471d6c, 201b18f, 44fa3f3
 ``scu_bank``           1%     6.3 mV   0.397% / 0.413%   0.406% / 0.422%   0.433% / 0.450%   9054ad3, 7ab8c25, 44fa3f3
 ``scu_dist``           1%     6.3 mV   0.116% / 0.116%   0.120% / 0.120%   0.133% / 0.133%   9054ad3, 7ab8c25, 44fa3f3
-bank and top, summed   3%     18.9 mV  2.100% / 2.190%   2.148% / 2.240%   2.310% / 2.409%
+bank and top, summed   3%     18.9 mV  2.100% / 2.190%   2.148% / 2.240%   2.311% / 2.409%
 distribution and top,  3%     18.9 mV  1.819% / 1.893%   1.862% / 1.938%   2.011% / 2.092%
 summed
 =====================  =====  =======  ================  ================  ================  ==========================

@@ -62,6 +62,15 @@ grade, first round           e3d7a24+   scu_dist     routed       -3.3 ps     -4
 1.0 GHz grade                44fa3f3    scu_bank     sign-off     +27.1 ps    0          +10.9 ps  0        0 / 4,629     2026-12-21-grade-1000-scu_bank.rst
 1.0 GHz grade                44fa3f3    scu_dist     sign-off     +14.8 ps    0          +7.6 ps   0        0 / 4,133     2026-12-21-grade-1000-scu_dist.rst
 1.0 GHz grade                44fa3f3    spondee_scu  sign-off     +26.8 ps    0          +11.5 ps  0        0 / 1,325     2026-12-21-grade-1000-spondee_scu.rst
+release 1.1, 870 MHz         8bf2105    scu_bank     sign-off     +59.0 ps    0          +11.6 ps  0        0 / 4,629     2026-12-21-release-1.1.rst
+release 1.1, 870 MHz         8bf2105    scu_dist     sign-off     +15.3 ps    0          +11.4 ps  0        0 / 4,132     2026-12-21-release-1.1.rst
+release 1.1, 870 MHz         8bf2105    spondee_scu  sign-off     +121.7 ps   0          +11.5 ps  0        0 / 1,323     2026-12-21-release-1.1.rst
+release 1.1, 900 MHz         8bf2105    scu_bank     sign-off     +38.2 ps    0          +11.6 ps  0        0 / 4,629     2026-12-21-release-1.1.rst
+release 1.1, 900 MHz         8bf2105    scu_dist     sign-off     +21.1 ps    0          +11.4 ps  0        0 / 4,132     2026-12-21-release-1.1.rst
+release 1.1, 900 MHz         8bf2105    spondee_scu  sign-off     +99.6 ps    0          +11.5 ps  0        0 / 1,324     2026-12-21-release-1.1.rst
+release 1.1, 1.0 GHz         8bf2105    scu_bank     sign-off     +27.1 ps    0          +10.9 ps  0        0 / 4,629     2026-12-21-release-1.1.rst
+release 1.1, 1.0 GHz         8bf2105    scu_dist     sign-off     +14.8 ps    0          +7.6 ps   0        0 / 4,133     2026-12-21-release-1.1.rst
+release 1.1, 1.0 GHz         8bf2105    spondee_scu  sign-off     +26.8 ps    0          +11.5 ps  0        0 / 1,325     2026-12-21-release-1.1.rst
 ===========================  =========  ===========  ===========  ==========  =========  ========  =======  ============  ==========================================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of

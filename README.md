@@ -20,15 +20,15 @@ channel, and the M7 stripes kept free for the cluster's refill buses.
 
 ## Targets and results
 
-Every figure below was measured in the release run (`runs/2026-12-21-release-1.0.rst`), unless its row names
-another run. That run was `make
-signoff` and `make handoff check-handoff-sdc` in a fresh clone of commit 6aa3b35, with an empty build folder
-and an empty home folder. The RTL was frozen at commit 3f347bd and the testbench is that of commit 6aa3b35.
-The 870 MHz base layouts are those of the flow at commit 9054ad3 for the partitions and b471d6c for the top.
-The 900 MHz rows come from the ECO rounds of commits 7ab8c25 (partitions) and 201b18f (top), run on those
-layouts (records `runs/2026-12-21-eco-*.rst`). The release run rebuilt every layout, bit for bit equal to the
-recorded ones. Timing is at
-870 MHz unless a row says otherwise. Setup is the worst slack at SS and hold the worst at FF, with extracted
+Every figure below was measured in the release 1.1 run (`runs/2026-12-21-release-1.1.rst`), unless its row
+names another run. That run was `make signoff` and `make handoff check-handoff-sdc` in a fresh clone of commit
+8bf2105, with an empty build folder and an empty home folder. The RTL was frozen at commit 3f347bd, and the
+testbench and reference model are the locked ones, equal to those of commit 6aa3b35. The 870 MHz base layouts
+are those of the flow at commit 9054ad3 for the partitions and b471d6c for the top. The 900 MHz rows come from
+the ECO rounds of commits 7ab8c25 (partitions) and 201b18f (top), run on those layouts (records
+`runs/2026-12-21-eco-*.rst`), and the 1.0 GHz rows from the grade's rounds of commit 44fa3f3 on the 900 MHz
+layouts (records `runs/2026-12-21-grade-1000-*.rst`). The release run rebuilt every layout, bit for bit equal to
+the recorded ones. Timing is at 870 MHz unless a row says otherwise. Setup is the worst slack at SS and hold the worst at FF, with extracted
 parasitics and 5% OCV. SRAM timing and power rest on the kit's typical-only view, so those figures are
 estimates.
 
@@ -39,11 +39,11 @@ estimates.
 | Core clock, ECO revision | 900 MHz at SS by a timing ECO, every level | bank +38.2 ps, distribution +21.1 ps, top +99.6 ps; flat +34.2 ps; hold +11.6, +11.4, +11.5 ps, flat +11.3 ps | sign-off `slack` of the `_900` configurations; `make own-checks-eco` | met |
 | ECO changes | at most 4% of instances per level | bank 10 (0.03%), distribution 54 (0.20%), top 20 (0.17%); none moved or removed | ECO round logs, sign-off `frozen` | met |
 | SLVT share, ECO revision | at most 25% of cells across the block | 0.03% (54 of 157,661) | `make own-checks-eco` | met |
-| Core clock, 1.0 GHz grade | 1.000 ns at SS, every level, setup uncertainty 30 ps | bank +27.1 ps, distribution +14.8 ps, top +26.8 ps; flat +22.2 ps; hold +10.9, +7.6, +11.5 ps, flat +7.6 ps | sign-off `slack` of the `_1000` configurations; `make own-checks-1000` (grade runs of commit 44fa3f3, `runs/2026-12-21-grade-1000-*.rst`) | met |
-| Grade changes | no bound; counted and proved equal to the RTL | bank 465 (1.57%), distribution 319 (1.16%, 7 added), top 35 (0.29%, 10 added); each one scripted round on the routed 900 MHz layout, `equiv` and `rtl` passed | grade round logs, sign-off `frozen`, `equiv`, `rtl` (grade runs) | met |
-| Port budgets, 1.0 GHz grade | the same shares of the period: lanes and retires 400 ps, probes in 450 ps, responses 500 ps, watermark 550 ps, AXI4-Lite 1.0 ns | held at the top; the distribution's `elem_valid` re-split to 60% outside (`doc/integration.rst` section 5.1) | sign-off `slack` and port budgets (grade runs) | met |
-| SLVT share, 1.0 GHz grade | at most 25% of cells across the block | 0.61% (956 of 157,678) | `make own-checks-1000` (grade runs) | met |
-| Static IR drop, 1.0 GHz grade | at most 3% per rail, shared | bank 0.45%, distribution 0.13%, top 1.96% (share 2%); worst sum 2.41% (bank VSS) | sign-off `ir`, `make own-checks-1000` (grade runs) | met |
+| Core clock, 1.0 GHz grade | 1.000 ns at SS, every level, setup uncertainty 30 ps | bank +27.1 ps, distribution +14.8 ps, top +26.8 ps; flat +22.2 ps; hold +10.9, +7.6, +11.5 ps, flat +7.6 ps | sign-off `slack` of the `_1000` configurations; `make own-checks-1000` | met |
+| Grade changes | no bound; counted and proved equal to the RTL | bank 465 (1.57%), distribution 319 (1.16%, 7 added), top 35 (0.29%, 10 added); each one scripted round on the routed 900 MHz layout, `equiv` and `rtl` passed | grade round logs, sign-off `frozen`, `equiv`, `rtl` | met |
+| Port budgets, 1.0 GHz grade | the same shares of the period: lanes and retires 400 ps, probes in 450 ps, responses 500 ps, watermark 550 ps, AXI4-Lite 1.0 ns | held at the top; the distribution's `elem_valid` re-split to 60% outside (`doc/integration.rst` section 5.1) | sign-off `slack` and port budgets | met |
+| SLVT share, 1.0 GHz grade | at most 25% of cells across the block | 0.61% (956 of 157,678) | `make own-checks-1000` | met |
+| Static IR drop, 1.0 GHz grade | at most 3% per rail, shared | bank 0.45%, distribution 0.13%, top 1.96% (share 2%); worst sum 2.41% (bank VSS) | sign-off `ir`, `make own-checks-1000` | met |
 | Power | no target; reported | bank 19.65, 20.11, 21.67 mW; distribution 4.37, 4.52, 5.03 mW; top with its partitions 85.42, 87.48, 94.52 mW (870 MHz, 900 MHz, 1.0 GHz; TT, workload, 3 mW added to each SRAM) | sign-off `power` of the recorded runs (`runs/signoff.csv`) | estimate |
 | Elements accepted | at least 3.95 a cycle, spread addresses | 4.00 | bench `workload` | met |
 | Retires | at least 3.95 a cycle | 4.00 | bench `workload` | met |
@@ -61,7 +61,7 @@ estimates.
 | Layers | partitions M1 to M6, top M1 to M7 | held | sign-off `routing` | met |
 | Slew, capacitance | Liberty's limits | clean at every level of the three revisions; worst top slew 311 ps (294 ps in the ECO revision, 216 ps in the grade, whose distribution outputs are held to 250 ps) against 320 ps | sign-off `electrical`; grade: `make grade-slews` | met |
 | Clock tree across the hierarchy | no target; handed to integration | insertion to registers at SS: top 371.3 ps, banks 357.6 to 376.4 ps, distribution 391.0 ps (FF: 217.9, 207.8 to 218.3, 232.4 ps); spread of the means 33.5 ps at SS, 24.6 ps at FF; the same in both revisions | top clock report of the finish stage and of the ECO round (`doc/integration.rst` section 2.1) | reported |
-| Standalone hand-off constraints | same worst setup and hold slack as the source constraints, within 1 ps | 24 of 24 level, revision, mode and corner rows within 0.001 ps, every port too; with the grade, 36 of 36 within 0.006 ps (main build, commit 44fa3f3 layouts) | `make check-handoff-sdc` | met |
+| Standalone hand-off constraints | same worst setup and hold slack as the source constraints, within 1 ps | 36 of 36 level, revision, mode and corner rows, every port too: within 0.001 ps in the base and the ECO revision, 0.006 ps in the grade | `make check-handoff-sdc` | met |
 | Scan | every flop on a chain, 24 chains at the ports | 33,975 scan flops on 24 chains, each shifted end to end | `make scan-sim` | met |
 | No unknown control output after reset | four-state simulation | all ten control outputs known from edge 8 of reset | `make four-state` | met |
 | DRC, LVS | no class of error beyond a stock block's | 0 markers, LVS clean at every level | sign-off `drc`, `lvs` | met |
@@ -69,9 +69,35 @@ estimates.
 | Mutants | 26 of 30, and 14 of 20 in control | 27 of 30 at every level; bank 20, distribution 19 and top 20 of 20 in control | sign-off `mutants`, both revisions | met |
 
 
+## Release 1.1
+
+Release 1.1 is commit 8bf2105, and the figures above are those of its release run. The three revisions are
+**signed off**: the 870 MHz base, the 900 MHz ECO revision and the 1.0 GHz grade. In that run the sign-off
+command, with its release bars (`--release`), gave SIGNOFF PASS at every level of each revision (`scu_bank`,
+`scu_dist`, then `spondee_scu` on their views; `signoff/LEVEL_900.toml` and `signoff/LEVEL_1000.toml` each freeze
+the layout that their rounds start from). The locked limits, testbench and reference model were compared in the
+same runs, and the project's own checks passed on each revision. `signoff/pending` is empty. `make signoff`
+took 152 minutes there, and every final DEF and GDS equals the recorded one; those of the base and the ECO revision also equal
+release 1.0's.
+
+Closed: everything closed in release 1.0, and the 1.0 GHz grade at every level with its own checks, its
+standalone constraints, the two findings on the stage logs' figures and on the top's slowest transitions, and
+the power of each level at the three clocks. No path needed an RTL change.
+
+Open: the same as in release 1.0. Three mutants of each level's draw of 30 survive, and one of the distribution
+partition's control draw of 20, each argued in `runs/2026-12-21-mutant-survivors.rst` and
+`runs/2026-12-21-testbench-rules.rst`, with the bank's survivor 20 listed as a weakness of the testbench. Every
+SRAM figure rests on the kit's typical-only view and is an estimate (`doc/integration.rst` section 10). In the
+grade, the top's own drop stands at 1.959% against its 2% share, and the distribution partition's hold at FF at
++7.6 ps, the smallest margins of the grade.
+
+**Hand-off.** `make handoff` gathers the grade into `build/handoff/1000/LEVEL/` beside the other two revisions,
+with its source and standalone constraints and its scripts in `build/handoff/1000/scripts/`.
+`doc/integration.rst` gives the grade's clock tree, port budgets (with the distribution's re-split) and drop.
+
 ## Release 1.0
 
-Release 1.0 is commit 6aa3b35, and the figures above are those of its release run. Both revisions are
+Release 1.0 is commit 6aa3b35, with its release run in `runs/2026-12-21-release-1.0.rst`. Both revisions are
 **signed off**. In that run the sign-off command, with its release bars (`--release`), gave SIGNOFF PASS at
 every level (`scu_bank`, `scu_dist`, then `spondee_scu` on their views) for the 870 MHz base and for the 900 MHz
 ECO revision (`signoff/LEVEL_900.toml`, each with the base layout frozen). The locked limits were compared in
