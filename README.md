@@ -28,8 +28,8 @@ are those of the flow at commit 9054ad3 for the partitions and b471d6c for the t
 the ECO rounds of commits 7ab8c25 (partitions) and 201b18f (top), run on those layouts (records
 `runs/2026-12-21-eco-*.rst`), and the 1.0 GHz rows from the grade's rounds of commit 44fa3f3 on the 900 MHz
 layouts (records `runs/2026-12-21-grade-1000-*.rst`). The release run rebuilt every layout, bit for bit equal to
-the recorded ones. Timing is at 870 MHz unless a row says otherwise. Setup is the worst slack at SS and hold the worst at FF, with extracted
-parasitics and 5% OCV. SRAM timing and power rest on the kit's typical-only view, so those figures are
+the recorded ones. Timing is at 870 MHz unless a row says otherwise. Setup is the worst slack at SS and hold
+the worst at FF, with extracted parasitics and 5% OCV. SRAM timing and power rest on the kit's typical-only view, so those figures are
 estimates.
 
 | Target | Specification | Measured | Source | State |
@@ -60,13 +60,13 @@ estimates.
 | Static IR drop | at most 3% per rail, shared | bank 0.41%, distribution 0.12%, top 1.78%; worst sum 2.19% (bank VSS), 2.24% in the ECO revision | sign-off `ir`, `make targets` | met |
 | Layers | partitions M1 to M6, top M1 to M7 | held | sign-off `routing` | met |
 | Slew, capacitance | Liberty's limits | clean at every level of the three revisions; worst top slew 311 ps (294 ps in the ECO revision, 216 ps in the grade, whose distribution outputs are held to 250 ps) against 320 ps | sign-off `electrical`; grade: `make grade-slews` | met |
-| Clock tree across the hierarchy | no target; handed to integration | insertion to registers at SS: top 371.3 ps, banks 357.6 to 376.4 ps, distribution 391.0 ps (FF: 217.9, 207.8 to 218.3, 232.4 ps); spread of the means 33.5 ps at SS, 24.6 ps at FF; the same in both revisions | top clock report of the finish stage and of the ECO round (`doc/integration.rst` section 2.1) | reported |
+| Clock tree across the hierarchy | no target; handed to integration | insertion to registers at SS: top 371.3 ps, banks 357.6 to 376.4 ps, distribution 391.0 ps (FF: 217.9, 207.8 to 218.3, 232.4 ps); spread of the means 33.5 ps at SS, 24.6 ps at FF; the same tree in the three revisions, the grade's figures within 0.2 ps | top clock report of the finish stage and of the ECO and grade rounds (`doc/integration.rst` section 2.1) | reported |
 | Standalone hand-off constraints | same worst setup and hold slack as the source constraints, within 1 ps | 36 of 36 level, revision, mode and corner rows, every port too: within 0.001 ps in the base and the ECO revision, 0.006 ps in the grade | `make check-handoff-sdc` | met |
 | Scan | every flop on a chain, 24 chains at the ports | 33,975 scan flops on 24 chains, each shifted end to end | `make scan-sim` | met |
 | No unknown control output after reset | four-state simulation | all ten control outputs known from edge 8 of reset | `make four-state` | met |
 | DRC, LVS | no class of error beyond a stock block's | 0 markers, LVS clean at every level | sign-off `drc`, `lvs` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | sign-off `coverage` | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30 at every level; bank 20, distribution 19 and top 20 of 20 in control | sign-off `mutants`, both revisions | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30 at every level; bank 20, distribution 19 and top 20 of 20 in control | sign-off `mutants`, every revision | met |
 
 
 ## Release 1.1
