@@ -70,6 +70,31 @@ $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.sum
 endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
 
+# ---------------------------------------------------------------- stepping B
+# The top's RTL with SCU_STEPPING_B, which B1's metal change is proved against
+SYNTH_B_NETLIST := $(BUILD)/b1/spondee_scu/synth/synth.v
+SYNTH_B_INPUTS  := tools/synth.tcl constraints/spondee_scu.sdc constraints/scu_common.sdc $(SYNTH_SOURCES_spondee_scu)
+
+.PHONY: synth-b
+synth-b: $(SYNTH_B_NETLIST)
+
+$(BUILD)/b1/spondee_scu/synth/inputs.sum: $(SYNTH_B_INPUTS) synth-force
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_B_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_B_NETLIST): $(BUILD)/b1/spondee_scu/synth/inputs.sum
+	@mkdir -p $(SYNTH_SCRATCH)/spondee_scu_b $(@D)
+	@rm -rf $(SYNTH_SCRATCH)/spondee_scu_b/stages
+	@echo "synthesis spondee_scu, stepping B: log in $(SYNTH_SCRATCH)/spondee_scu_b/synth.log"
+	@SYNTH_TOP=spondee_scu SYNTH_NETLIST=$@ SYNTH_WORK=$(SYNTH_SCRATCH)/spondee_scu_b \
+	SYNTH_SDC=constraints/spondee_scu.sdc SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_SOURCES="$(SYNTH_SOURCES_spondee_scu)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_spondee_scu)" \
+	SYNTH_RESETS="$(SYNTH_RESETS_spondee_scu)" SYNTH_DEFINES=SCU_STEPPING_B THREADS=$(THREADS) \
+	$(SYNTH) tools/synth.tcl > $(SYNTH_SCRATCH)/spondee_scu_b/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_SCRATCH)/spondee_scu_b/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_SCRATCH)/spondee_scu_b/synth.log
+
 # ---------------------------------------------------------------- equivalence
 # eqcheck refuses linked paths and inputs in its own folder, so it runs in the
 # real scratch folder with the reference, netlist and stages one folder below.

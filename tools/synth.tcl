@@ -36,6 +36,11 @@ set options {}
 foreach box $::env(SYNTH_BLACKBOXES) {
   lappend options -blackbox $box
 }
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach name $::env(SYNTH_DEFINES) {
+    lappend options -define $name=1
+  }
+}
 read_rtl -top $top {*}$options {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

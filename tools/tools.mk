@@ -18,6 +18,7 @@ SIM_RUN     = $(SIM) sim
 SIM_NETLIST = -nospecify
 SIM_UNITS   = --timescale 1ns/1ps
 SIM_PARAM   = -G
+SIM_DEFINE  = +define+
 
 # Equivalence
 EQCHECK    := eqcheck
