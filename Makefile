@@ -6,7 +6,7 @@ SHELL  := /bin/bash
 LEVELS := scu_bank scu_dist spondee_scu
 BUILD  := build
 
-.PHONY: all help model bench signoff-ci signoff handoff ci
+.PHONY: all help model bench signoff-ci signoff handoff ci layout-hashes check-layout-hashes
 
 all: help
 
@@ -34,6 +34,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/spondee_scu.mk
 -include flow/grade.mk
+-include flow/stepping_b.mk
 -include flow/handoff_sdc.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk
@@ -54,27 +55,48 @@ signoff:
 	$(MAKE) gds views gds-spondee_scu || failed="$$failed layout"; \
 	$(MAKE) eco eco-spondee_scu || failed="$$failed eco-layout"; \
 	$(MAKE) grade || failed="$$failed grade-layout"; \
-	for config in $(LEVELS) $(addsuffix _900,$(LEVELS)) $(addsuffix _1000,$(LEVELS)); do \
+	$(MAKE) b0 synth-b b1 || failed="$$failed stepping-b-layout"; \
+	$(MAKE) check-layout-hashes || failed="$$failed layout-hashes"; \
+	for config in $(LEVELS) $(addsuffix _900,$(LEVELS)) $(addsuffix _1000,$(LEVELS)) \
+	              $(addsuffix _b0,$(LEVELS)) spondee_scu_b1; do \
 	  signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) $(RECORD) || failed="$$failed $$config"; \
 	done; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	$(MAKE) own-checks-eco || failed="$$failed own-checks-eco"; \
 	$(MAKE) own-checks-1000 || failed="$$failed own-checks-1000"; \
+	$(MAKE) own-checks-b0 || failed="$$failed own-checks-b0"; \
+	$(MAKE) own-checks-b1 || failed="$$failed own-checks-b1"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# ---------------------------------------------------------------- released layouts
+# The DEF and GDS of the 870 MHz, 900 MHz and 1.0 GHz revisions, against the
+# SHA-256 of release 1.1. layout-hashes writes the list from a build.
+RELEASED_LAYOUTS := $(foreach revision,$(BUILD) $(BUILD)/eco $(BUILD)/1000,$(foreach level,$(LEVELS),\
+                      $(revision)/$(level)/final/$(level).def $(revision)/$(level)/final/$(level).gds))
+
+layout-hashes:
+	@{ echo "# SHA-256 of the released layouts, written by make layout-hashes"; \
+	   sha256sum $(RELEASED_LAYOUTS); } > runs/release-1.1.sha256
+
+check-layout-hashes:
+	@grep -v '^#' runs/release-1.1.sha256 | sha256sum --check --strict
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level, for the
 # 870 MHz base in build/handoff/base, the 900 MHz ECO revision in
 # build/handoff/900, which also holds the ECO scripts, and the 1.0 GHz grade
-# in build/handoff/1000 with its own scripts. A revision's constraints read
-# the base's, so both sets are copied side by side. The standalone
-# constraints of each mode and corner go beside them.
+# in build/handoff/1000 with its own scripts, and stepping B in
+# build/handoff/b0 (spares) and build/handoff/b1 (the metal change at the top,
+# with B0's partitions). A revision's constraints read the base's, so both
+# sets are copied side by side. The standalone constraints of each mode and
+# corner go beside them.
 HANDOFF := $(BUILD)/handoff
 
-handoff: gds views gds-spondee_scu views-spondee_scu eco eco-spondee_scu grade handoff-sdc
-	@for revision in base 900 1000; do \
-	  case $$revision in base) from=$(BUILD);; 900) from=$(BUILD)/eco;; *) from=$(BUILD)/1000;; esac; \
+handoff: gds views gds-spondee_scu views-spondee_scu eco eco-spondee_scu grade b0 b1 handoff-sdc
+	@for revision in base 900 1000 b0 b1; do \
 	  for level in $(LEVELS); do \
+	    case $$revision in base) from=$(BUILD);; 900) from=$(BUILD)/eco;; 1000) from=$(BUILD)/1000;; \
+	      b0) from=$(BUILD)/b0;; *) from=$(BUILD)/b1; [ $$level = spondee_scu ] || from=$(BUILD)/b0;; esac; \
 	    to=$(HANDOFF)/$$revision/$$level; \
 	    mkdir -p $$to/constraints; \
 	    cp $$from/$$level/final/$$level.gds $$from/$$level/final/$$level.v $$from/$$level/final/$$level.spef \
@@ -84,11 +106,12 @@ handoff: gds views gds-spondee_scu views-spondee_scu eco eco-spondee_scu grade h
 	    if [ $$revision = 900 ]; then \
 	      mkdir -p $$to/constraints/eco && cp constraints/eco/$$level.*sdc $$to/constraints/eco/ || exit 1; \
 	    fi; \
-	    if [ $$revision = 1000 ]; then \
+	    if [ $$revision != base ] && [ $$revision != 900 ]; then \
 	      mkdir -p $$to/constraints/1000 && cp constraints/1000/$$level*.sdc $$to/constraints/1000/ || exit 1; \
 	    fi; \
 	    mkdir -p $$to/constraints_standalone; \
-	    cp $(HANDOFF_SDC)/$$revision/$$level/$$level.*.sdc $$to/constraints_standalone/ || exit 1; \
+	    standalone=$$revision; [ $$revision = b1 ] && [ $$level != spondee_scu ] && standalone=b0; \
+	    cp $(HANDOFF_SDC)/$$standalone/$$level/$$level.*.sdc $$to/constraints_standalone/ || exit 1; \
 	  done; \
 	done
 	@mkdir -p $(HANDOFF)/900/scripts
@@ -97,6 +120,9 @@ handoff: gds views gds-spondee_scu views-spondee_scu eco eco-spondee_scu grade h
 	@mkdir -p $(HANDOFF)/1000/scripts
 	@cp flow/lib/eco.tcl flow/lib/top_eco.tcl $(HANDOFF)/1000/scripts/
 	@for level in $(LEVELS); do cp flow/$$level/grade_1000.tcl $(HANDOFF)/1000/scripts/$${level}_grade_1000.tcl; done
+	@mkdir -p $(HANDOFF)/b0/scripts $(HANDOFF)/b1/scripts
+	@cp flow/lib/spares.tcl flow/lib/spare_sites.py flow/stepping_b.mk $(HANDOFF)/b0/scripts/
+	@cp flow/lib/metal_eco.tcl flow/spondee_scu/b1_slverr.tcl flow/stepping_b.mk $(HANDOFF)/b1/scripts/
 	@echo "hand-off views in $(HANDOFF)"
 
 bench:

@@ -11,13 +11,23 @@ HANDOFF_SDC_LIMIT   := 1.0
 SIGNOFF_SDC_TCL     := /opt/signoff/sdc.tcl
 
 # Layouts, partition views and constraints of each revision
-HANDOFF_SDC_REVISIONS := base 900 1000
+HANDOFF_SDC_REVISIONS := base 900 1000 b0 b1
 HANDOFF_LAYOUTS_base  := $(BUILD)
 HANDOFF_LAYOUTS_900   := $(BUILD)/eco
 HANDOFF_LAYOUTS_1000  := $(BUILD)/1000
+HANDOFF_LAYOUTS_b0    := $(BUILD)/b0
+HANDOFF_LAYOUTS_b1    := $(BUILD)/b1
 HANDOFF_SOURCE_base   := constraints
 HANDOFF_SOURCE_900    := constraints/eco
 HANDOFF_SOURCE_1000   := constraints/1000
+HANDOFF_SOURCE_b0     := constraints/1000
+HANDOFF_SOURCE_b1     := constraints/1000
+
+# B1 changes the top alone, which stands among B0's partitions
+HANDOFF_LEVELS_b1     := spondee_scu
+HANDOFF_PARTS_b1      := $(BUILD)/b0
+handoff_levels         = $(or $(HANDOFF_LEVELS_$(1)),$(HANDOFF_SDC_LEVELS))
+handoff_parts          = $(or $(HANDOFF_PARTS_$(1)),$(HANDOFF_LAYOUTS_$(1)))
 
 .PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-bad handoff-sdc-force
 
@@ -37,7 +47,7 @@ HANDOFF_SDC_INPUTS_$(1)_$(2) := flow/lib/handoff_sdc.tcl flow/lib/corner_open.tc
   $(if $(filter-out base,$(1)),$(wildcard $(HANDOFF_SOURCE_$(1))/$(2).*sdc $(HANDOFF_SOURCE_$(1))/$(2)_*.sdc)) $(SIGNOFF_SDC_TCL) \
   $(addprefix $(HANDOFF_LAYOUTS_$(1))/$(2)/final/$(2).,v spef) \
   $(if $(filter spondee_scu,$(2)),$(foreach part,scu_bank scu_dist,$(foreach corner,$(HANDOFF_SDC_CORNERS), \
-    $(HANDOFF_LAYOUTS_$(1))/$(part)/views/$(part)_$(corner).lib)))
+    $(call handoff_parts,$(1))/$(part)/views/$(part)_$(corner).lib)))
 
 $(HANDOFF_SDC)/$(1)/$(2)/inputs.sum: handoff-sdc-force
 	@mkdir -p $$(@D)
@@ -55,14 +65,14 @@ endef
 define handoff_sdc_file
 $(HANDOFF_SDC)/$(1)/$(2)/$(2).$(3).$(4).sdc: $(HANDOFF_SDC)/$(1)/$(2)/inputs.sum
 	@LEVEL=$(2) MODE=$(3) CORNER=$(4) LAYOUT_DIR=$(HANDOFF_LAYOUTS_$(1))/$(2)/final \
-	  PARTITION_BUILD=$(HANDOFF_LAYOUTS_$(1)) SOURCE_SDC=$(HANDOFF_SOURCE_$(1))/$(2).$(3).sdc OUT_SDC=$$@ \
+	  PARTITION_BUILD=$(call handoff_parts,$(1)) SOURCE_SDC=$(HANDOFF_SOURCE_$(1))/$(2).$(3).sdc OUT_SDC=$$@ \
 	  $(STA_RUN) flow/lib/handoff_sdc.tcl > $$(@:.sdc=.log) 2>&1 \
 	  || { rm -f $$@; grep -h -B2 -A10 "^Error" $$(@:.sdc=.log) | head -20; exit 1; }; \
 	grep -h "^$(2) handoff-sdc" $$(@:.sdc=.log) | sed "s/^/$(1) /"
 endef
 
 HANDOFF_SDC_FILES :=
-$(foreach revision,$(HANDOFF_SDC_REVISIONS),$(foreach level,$(HANDOFF_SDC_LEVELS),\
+$(foreach revision,$(HANDOFF_SDC_REVISIONS),$(foreach level,$(call handoff_levels,$(revision)),\
   $(eval $(call handoff_sdc_level,$(revision),$(level)))))
 
 handoff-sdc: $(HANDOFF_SDC_FILES)
@@ -72,9 +82,9 @@ handoff-sdc: $(HANDOFF_SDC_FILES)
 # and SPEF, one corner a session, into build/handoff-sdc/compare.txt
 # $(call handoff_sdc_row,REVISION,LEVEL,MODE,CORNER,STANDALONE FILE)
 handoff_sdc_row = {$(2) $(1) $(3) $(4) $(HANDOFF_SOURCE_$(1))/$(2).$(3).sdc $(5) \
-  $(HANDOFF_LAYOUTS_$(1))/$(2)/final $(HANDOFF_LAYOUTS_$(1))}
+  $(HANDOFF_LAYOUTS_$(1))/$(2)/final $(call handoff_parts,$(1))}
 
-HANDOFF_SDC_ROWS := $(foreach revision,$(HANDOFF_SDC_REVISIONS),$(foreach level,$(HANDOFF_SDC_LEVELS),\
+HANDOFF_SDC_ROWS := $(foreach revision,$(HANDOFF_SDC_REVISIONS),$(foreach level,$(call handoff_levels,$(revision)),\
   $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
   $(call handoff_sdc_row,$(revision),$(level),$(mode),$(corner),$(HANDOFF_SDC)/$(revision)/$(level)/$(level).$(mode).$(corner).sdc)))))
 

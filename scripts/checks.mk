@@ -54,6 +54,58 @@ GRADE_CHECK_VARS := CHECKS_DIR=$(BUILD)/checks/1000 FLAT_SDC_DIR=constraints/100
 own-checks-1000:
 	@$(MAKE) --no-print-directory own-checks $(GRADE_CHECK_VARS)
 
+# Stepping B: B0 with its spares, and B1, whose top is the metal change on
+# B0's top among B0's partitions
+B0_CHECK_VARS := CHECKS_DIR=$(BUILD)/checks/b0 FLAT_SDC_DIR=constraints/1000 TARGET_LAYOUTS=$(BUILD)/b0 \
+                 $(foreach level,$(CHECK_LEVELS),SIGNOFF_OUT_$(level)=$(BUILD)/signoff/$(level)_b0) \
+                 SCAN_NETLISTS_scu_bank=$(BUILD)/b0/scu_bank/final/scu_bank.v \
+                 SCAN_NETLISTS_scu_dist=$(BUILD)/b0/scu_dist/final/scu_dist.v \
+                 "SCAN_NETLISTS_spondee_scu=$(BUILD)/b0/spondee_scu/final/spondee_scu.v $(BUILD)/b0/scu_bank/final/scu_bank.v $(BUILD)/b0/scu_dist/final/scu_dist.v"
+
+B1_CHECK_VARS := CHECKS_DIR=$(BUILD)/checks/b1 FLAT_SDC_DIR=constraints/1000 TARGET_LAYOUTS=$(BUILD)/b0 \
+                 "TARGET_OVERRIDE=--layout spondee_scu=$(BUILD)/b1" \
+                 SIGNOFF_OUT_scu_bank=$(BUILD)/signoff/scu_bank_b0 SIGNOFF_OUT_scu_dist=$(BUILD)/signoff/scu_dist_b0 \
+                 SIGNOFF_OUT_spondee_scu=$(BUILD)/signoff/spondee_scu_b1 \
+                 SCAN_NETLISTS_scu_bank=$(BUILD)/b0/scu_bank/final/scu_bank.v \
+                 SCAN_NETLISTS_scu_dist=$(BUILD)/b0/scu_dist/final/scu_dist.v \
+                 "SCAN_NETLISTS_spondee_scu=$(BUILD)/b1/spondee_scu/final/spondee_scu.v $(BUILD)/b0/scu_bank/final/scu_bank.v $(BUILD)/b0/scu_dist/final/scu_dist.v" \
+                 "FOUR_STATE_DEFINES=$(SIM_DEFINE)SCU_STEPPING_B" \
+                 "FOUR_STATE_NETLISTS=$(BUILD)/b1/spondee_scu/synth/synth.v $(BUILD)/scu_bank/synth/synth.v $(BUILD)/scu_dist/synth/synth.v"
+
+own-checks-b0:
+	@$(MAKE) --no-print-directory own-checks $(B0_CHECK_VARS) "OWN_CHECKS=$(OWN_CHECKS) spares"
+
+own-checks-b1:
+	@$(MAKE) --no-print-directory own-checks $(B1_CHECK_VARS)
+
+# ---------------------------------------------------------------- spare cells
+# Clusters, reach and share of each level's spares in B0, against the
+# 1.0 GHz layout it started from
+SPARE_LEVELS := $(foreach level,$(CHECK_LEVELS),--level $(level)=$(BUILD)/b0/$(level)/final/$(level).def,$(BUILD)/1000/$(level)/final/$(level).def)
+
+spares:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/check_spares.py $(SPARE_LEVELS) > $(CHECKS_DIR)/spares.rpt 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/spares.rpt; exit $$status
+
+# Each case edits a copy of a level's B0 layout, and the item it names must fail
+SPARE_CASES := $(wildcard tests/cases/spares_bad_*.sed)
+
+spares-bad:
+	@for case in $(SPARE_CASES); do \
+	  level=$$(sed -n 's/^# level: //p' $$case); item=$$(sed -n 's/^# fails: //p' $$case); \
+	  folder=$(CHECKS_DIR)/bad/$$(basename $$case .sed); mkdir -p $$folder; \
+	  layout=$(BUILD)/b0/$$level/final/$$level.def; \
+	  test -f $$layout || { echo "$$case: no layout $$layout"; exit 1; }; \
+	  sed -f $$case $$layout > $$folder/$$level.def; \
+	  cmp -s $$layout $$folder/$$level.def && { echo "$$case: changed nothing in $$layout"; exit 1; }; \
+	  if $(PYTHON) scripts/check_spares.py --level $$level=$$folder/$$level.def,$(BUILD)/1000/$$level/final/$$level.def \
+	       > $$folder/spares.rpt 2>&1; then echo "$$case: the check passed a bad layout"; exit 1; fi; \
+	  for one in $$item; do \
+	    grep "^FAIL  $$one " $$folder/spares.rpt || { echo "$$case: $$one did not fail"; exit 1; }; \
+	  done; \
+	done
+
 # ---------------------------------------------------------------- scan shift simulation
 # Each level's final netlist with the kit's cell models, in shift mode. The
 # top also reads the partitions' netlists, since its chains 0 to 19 run
@@ -84,6 +136,7 @@ scan-sim: $(addprefix scan-sim-,$(CHECK_LEVELS))
 $(addprefix scan-sim-,$(CHECK_LEVELS)): scan-sim-%:
 	@$(call scan_run,$*,$(SCAN_NETLISTS_$*),$(CHECKS_DIR)/scan/$*); \
 	grep -h "^\(PASS\|FAIL\|SCAN SHIFT\)" $(CHECKS_DIR)/scan/$*/sim.log; \
+	[ "$${OFF_CHAIN:-0}" -eq 0 ] || echo "NOTE  $$OFF_CHAIN spare flops are on no chain, named in $(CHECKS_DIR)/scan/$*/off_chain.txt"; \
 	[ $$status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $(CHECKS_DIR)/scan/$*/sim.log \
 	  || { echo "scan-sim-$*: failed, log in $(CHECKS_DIR)/scan/$*/sim.log"; exit 1; }
 
@@ -113,7 +166,7 @@ FOUR_STATE_NETLISTS ?= $(BUILD)/spondee_scu/synth/synth.v $(BUILD)/scu_bank/synt
 # $(call four_state_run,NAME,FILES,LOG,EXTRA OPTIONS)
 define four_state_run
 mkdir -p $(dir $(3)) && $(PYTHON) scripts/scan_shift_sim.py --models $(CHECK_MODELS) && \
-timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(4) $(SIM_UNITS) --top four_state_sim $(SIM_PARAM) 'DESIGN="$(1)"' \
+timeout $(CHECK_TIMEOUT) $(SIM_RUN) $(4) $(FOUR_STATE_DEFINES) $(SIM_UNITS) --top four_state_sim $(SIM_PARAM) 'DESIGN="$(1)"' \
   scripts/four_state_sim.sv -f $(CHECK_MODELS)/models.f $(SRAM_MODEL) $(2) > $(3) 2>&1; status=$$?
 endef
 
@@ -193,7 +246,7 @@ TARGET_LAYOUTS ?= $(BUILD)
 
 targets:
 	@mkdir -p $(CHECKS_DIR)
-	@$(PYTHON) scripts/targets.py --build $(BUILD) --layouts $(TARGET_LAYOUTS) $(TARGET_RUNS) > $(CHECKS_DIR)/targets.rpt 2>&1; \
+	@$(PYTHON) scripts/targets.py --build $(BUILD) --layouts $(TARGET_LAYOUTS) $(TARGET_OVERRIDE) $(TARGET_RUNS) > $(CHECKS_DIR)/targets.rpt 2>&1; \
 	status=$$?; cat $(CHECKS_DIR)/targets.rpt; exit $$status
 
 # Each case edits a copy of a partition's floorplan, and the item it names must fail

@@ -20,6 +20,10 @@ FLAVORS = ["R", "L", "SL"]
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
 
+# A spare flop whose scan input is still on its cluster's tie net is on no chain
+SPARE_OFF_CHAIN = re.compile(r"^spare_\d+_\w+$")
+SPARE_TIE = re.compile(r"\.SI\(\s*(spare_\d+_low)\s*\)")
+
 
 # ---------------------------------------------------------------- cell models
 # The kit ships its behavioural models for RVT alone. The LVT and SLVT cells
@@ -69,7 +73,7 @@ def read_netlist(path, modules):
             continue
         if statement.startswith("module "):
             name = statement.split()[1].split("(")[0]
-            module = {"ports": [], "widths": {}, "directions": {}, "instances": []}
+            module = {"ports": [], "widths": {}, "directions": {}, "instances": [], "names": [], "off_chain": []}
             modules[name] = module
             continue
         if module is None:
@@ -87,6 +91,9 @@ def read_netlist(path, modules):
         match = INSTANCE.match(statement)
         if match and match.group(1) not in ("input", "output", "inout", "wire", "reg", "module"):
             module["instances"].append(match.group(1))
+            module["names"].append(match.group(2))
+            if SPARE_OFF_CHAIN.match(match.group(2)) and SPARE_TIE.search(match.group(3) or ""):
+                module["off_chain"].append(match.group(2))
             continue
         sys.exit(f"scan_shift_sim: {path}: statement not understood: {statement[:80]}")
 
@@ -99,6 +106,14 @@ def count_cells(name, modules, pattern):
         elif pattern.match(master):
             total += 1
     return total
+
+
+def off_chain(name, modules, prefix=""):
+    names = [prefix + instance for instance in modules[name]["off_chain"]]
+    for master, instance in zip(modules[name]["instances"], modules[name]["names"]):
+        if master in modules:
+            names += off_chain(master, modules, prefix + instance.lstrip("\\") + "/")
+    return names
 
 
 def unknown_masters(name, modules, known):
@@ -168,12 +183,15 @@ def main():
         sys.exit(f"scan_shift_sim: no model of {', '.join(sorted(missing))}")
 
     chains = top["widths"]["scan_in"]
-    flops = count_cells(args.top, modules, SCAN_FLOP)
+    spares = off_chain(args.top, modules)
+    flops = count_cells(args.top, modules, SCAN_FLOP) - len(spares)
     plain = count_cells(args.top, modules, re.compile(r"^(DFF|DHL|DLL|ASYNC)\w*_ASAP7_75t_\w+$"))
     if flops == 0:
         sys.exit(f"scan_shift_sim: {args.top} holds no scan flop")
     write_harness(args.top, top, chains, args.harness)
-    print(f"CHAINS={chains} FLOPS={flops} PLAIN={plain}")
+    with open(os.path.join(os.path.dirname(args.harness), "off_chain.txt"), "w") as out:
+        out.write("".join(f"{name}\n" for name in sorted(spares)))
+    print(f"CHAINS={chains} FLOPS={flops} PLAIN={plain} OFF_CHAIN={len(spares)}")
 
 
 if __name__ == "__main__":

@@ -221,6 +221,8 @@ def main():
                         help="another floorplan of a partition")
     parser.add_argument("--layouts", default=None, metavar="DIR",
                         help="folder of the final layouts, LEVEL/final/LEVEL.def, if not the build folder")
+    parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=DIR",
+                        help="folder of one level's final layout, where it differs from --layouts")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -237,6 +239,11 @@ def main():
     report = Report(read_pending(args.pending))
     layouts = args.layouts or args.build
     final_defs = {level: os.path.join(layouts, level, "final", f"{level}.def") for level in levels}
+    for entry in args.layout:
+        level, _, path = entry.partition("=")
+        if level not in final_defs:
+            sys.exit(f"targets: no level {level} in {entry}")
+        final_defs[level] = os.path.join(path, level, "final", f"{level}.def")
 
     # ---------------------------------------------------------------- Vt mix
     slvt_share(report, final_defs)
