@@ -28,6 +28,23 @@ of an address is {fold, addr[5:3]}, where fold = addr[18:8] ^ addr[29:19] ^
 {1'b0, addr[39:30]} (function ``ptag`` of package ``scu_pkg``). Sequence number
 a is at or below b when ((b - a) mod 256) < 128, and a is above b otherwise.
 
+Spondee-SCU is built in one of two steppings, A and B, chosen at build time by
+the Verilog define ``SCU_STEPPING_B``. A build with the define is stepping B,
+and a build without it is stepping A. The configuration gives the define to the
+RTL and to the testbench alike (the ``defines`` of the design's JSON file and of
+its bench), and the testbench takes the stepping from the define, never from
+what the design answers. The steppings differ only in the response to an
+AXI4-Lite write to a read-only register (sections 10, 11.1 and 13.1). Every
+other port, rule and register is the same in both, and a statement that names
+no stepping holds for both. The following table gives the steppings.
+
+========  ======================  ===================================================
+Stepping  ``SCU_STEPPING_B``      Write to a read-only register
+========  ======================  ===================================================
+A         not defined             Changes nothing, answered OKAY (``axi_bresp`` 2'b00)
+B         defined                 Changes nothing, answered SLVERR (``axi_bresp`` 2'b10)
+========  ======================  ===================================================
+
 
 2 Top Ports
 ===========
@@ -420,11 +437,34 @@ the same edges.
 - A write whose AW and W have both arrived, and a read whose AR has arrived,
   are performed one at a time. When both wait, the write is performed first.
 - Address bits [1:0] are ignored. There are no protection ports.
-- Responses are OKAY (2'b00) or DECERR (2'b11), as section 11 gives.
+- Responses are OKAY (2'b00), SLVERR (2'b10) or DECERR (2'b11), as the table
+  below gives. SLVERR is answered in stepping B only (section 1).
 
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the AXI
 domain is in reset, and while the control register and counters are in reset
 with the core domain (section 13.1).
+
+The following table gives the response to each access in each stepping. The
+read-only registers are every mapped register but CTRL (section 11.1). An
+access is classed by its address alone, with bits [1:0] ignored, so the byte
+strobes of a write never change its response.
+
+========  ======================================================  ======================================================
+Stepping  Access                                                  Response
+========  ======================================================  ======================================================
+A and B   Read of a mapped register                               OKAY (2'b00), with the register's value
+A and B   Read of an unmapped address                             DECERR (2'b11), with data 0
+A and B   Write to CTRL, whatever its strobes                     OKAY (2'b00), with CTRL written as section 11.2 gives
+A         Write to a read-only register, whatever its strobes     OKAY (2'b00), with nothing written
+B         Write to a read-only register, whatever its strobes     SLVERR (2'b10), with nothing written
+A and B   Write to an unmapped address, whatever its strobes      DECERR (2'b11), with nothing written
+A and B   Any read or write that reaches the registers while      OKAY (2'b00), with nothing written for a write and
+          they are in reset with the core domain (section 13.1)   data 0 for a read
+========  ======================================================  ======================================================
+
+The last row comes before the others. In stepping B too, a write to a
+read-only register or to an unmapped address that reaches the registers while
+they are in reset is answered OKAY, not SLVERR or DECERR.
 
 
 11 Registers
@@ -454,10 +494,15 @@ Address                  Name                   Access  Reset value      Content
 0x100 + 0x20k + 0x18     BANKk_NOMATCHES        RO      0                Responses on port k with status no-match
 =======================  =====================  ======  ===============  ========================================================
 
-Every other address is unmapped. A read of an unmapped address returns DECERR
-with data 0, and a write to one returns DECERR and changes nothing. A write to a
-read-only register is ignored and returns OKAY. Reads of mapped registers
-return OKAY.
+RO marks the read-only registers: every mapped register but CTRL, that is ID,
+PARAM, STATUS, CYCLES, ELEM_STALL and the 28 counters BANKk_*. Every other
+address is unmapped. A read of an unmapped address returns DECERR with data 0,
+and a write to one returns DECERR and changes nothing, in both steppings. A
+write to a read-only register changes nothing, whatever its strobes, and is
+answered OKAY in stepping A and SLVERR in stepping B. A write to CTRL returns
+OKAY in both steppings, whatever its strobes. Reads of mapped registers return
+OKAY in both steppings. Section 10 gives every response in one table, and
+section 13.1 the responses while the registers are in reset.
 
 11.2 Fields
 -----------
@@ -524,6 +569,8 @@ Lane shown while ``elem_ready`` is low     Not an element. Any value is allowed,
 Retire back-pressure on one port           Other ports go on retiring. ``wm_drained`` waits for the held bank, and the lanes
                                            stall once a group needs that bank's full ingress queue.
 AXI read and write waiting together        The write is performed first, and the read returns the value after it.
+AXI write and core reset                   Answered OKAY in both steppings if it reaches the registers while they are in reset,
+                                           and otherwise as section 10 gives for its stepping (section 13.1).
 count_clear and a counted event, 1 cycle   The clear wins, and the event is not counted.
 Core reset alone (``rst_n``)               Section 13.1.
 AXI reset alone (``axi_rst_n``)            Section 13.2.
@@ -543,8 +590,10 @@ flight and the ring state, and returns the control register and the counters to
 their reset values. ``wm_drained`` returns to 0. The AXI4-Lite slave is not
 reset. It answers every transaction that it accepted before the reset. A
 request that reaches the registers before the AXI edge at which the slave sees
-the core reset is performed normally. A request that reaches them from that edge
-on is answered OKAY, with nothing written for a write and data 0 for a read.
+the core reset is performed normally, and is answered as section 10 gives for
+its stepping. A request that reaches them from that edge on is answered OKAY,
+with nothing written for a write and data 0 for a read, whatever its address
+and in both steppings.
 
 The slave samples the synchronized core reset at every rising edge of
 ``axi_clk``. From the first such edge at which it is seen asserted, the AXI4-Lite

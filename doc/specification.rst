@@ -35,6 +35,13 @@ The ports, the transfer rules and the registers are specified in the
 Spondee-SCU Interface Specification. What chip integration needs is collected
 in the Spondee-SCU Integration Notes.
 
+The unit is built in stepping A or stepping B, which the Verilog define
+``SCU_STEPPING_B`` selects at build time (Spondee-SCU Interface
+Specification, section 1). The steppings differ only in the response to an
+AXI4-Lite write to a read-only register, which changes nothing in either: it
+is answered OKAY in stepping A and SLVERR in stepping B, as section 10 of the
+interface specification gives.
+
 
 2 Levels and Units
 ==================
@@ -573,8 +580,10 @@ register and counters take the core reset from the slave's copy of it on
 ``axi_clk``. They enter and leave reset at the AXI edges at which the slave's
 ready signals fall and rise, so no request is accepted while they are in reset.
 A request that the slave accepted before and issues in the first core cycles of
-the reset still reaches them, and is answered as the interface specification
-states.
+the reset still reaches them while they are in reset. It is answered OKAY with
+nothing done, in stepping A and in stepping B alike, so that in stepping B a
+write to a read-only register that meets the reset is answered OKAY and not
+SLVERR (interface specification, section 13.1).
 
 In the first cycle after the core reset ends, the ring's committed watermark is
 invalid, the credit counters hold ``ENTRIES`` and every entry is free. An

@@ -42,7 +42,22 @@ module spondee_scu_tb;
   localparam int OFS_NOMATCHES    = 'h18;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
+
+  // Stepping, chosen at build time by the define SCU_STEPPING_B, which the
+  // configuration gives to the RTL and to this bench alike. The bench never
+  // infers it from what the design answers. The steppings differ only in the
+  // response to a write to a read-only register (interface section 10).
+`ifdef SCU_STEPPING_B
+  localparam string      STEPPING       = "B";
+  localparam logic [1:0] RESP_READ_ONLY = RESP_SLVERR;
+  localparam string      READ_ONLY_NAME = "SLVERR";
+`else
+  localparam string      STEPPING       = "A";
+  localparam logic [1:0] RESP_READ_ONLY = RESP_OKAY;
+  localparam string      READ_ONLY_NAME = "OKAY";
+`endif
 
   // ==========================================================================
   // Ports
@@ -1769,6 +1784,40 @@ module spondee_scu_tb;
       @(posedge clk);
   endtask
 
+  task automatic read_only_across_reset();
+    logic [1:0] resp;
+    int         met;
+    int         normal;
+    string      outcomes;
+    met      = 0;
+    normal   = 0;
+    outcomes = "";
+    for (int d = 0; d < 12; d++) begin
+      fork
+        axi_write(REG_PARAM, 32'h0, 4'hF, resp, d % 3);
+        begin
+          wait_cycles(d);
+          core_reset(RESET_CYCLES);
+        end
+      join
+      if (resp === RESP_OKAY)
+        met++;
+      else if (resp === RESP_READ_ONLY)
+        normal++;
+      else
+        fail($sformatf("stepping %s: write of PARAM with a core reset %0d cycles later: response %b, expected %b, or %b where the write met the reset",
+                       STEPPING, d, resp, RESP_READ_ONLY, RESP_OKAY));
+      outcomes = {outcomes, $sformatf(" %b", resp)};
+      check_param();
+    end
+    $display("stepping %s: writes of PARAM across a core reset, delays 0 to 11, responses%s", STEPPING, outcomes);
+    // In stepping B both kinds must have been seen, or the sweep missed the
+    // reset and proves nothing
+    if (RESP_READ_ONLY != RESP_OKAY && (met == 0 || normal == 0))
+      fail($sformatf("stepping %s: of 12 writes of PARAM across a core reset %0d were answered OKAY and %0d SLVERR; some of each expected",
+                     STEPPING, met, normal));
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] data;
     logic [1:0]  resp;
@@ -1835,6 +1884,13 @@ module spondee_scu_tb;
       end
     join
     read_expect(REG_CTRL, 32'h1, '1, "CTRL after a write that met a core reset");
+
+    // A write to a read-only register that reaches the registers while they
+    // are in reset with the core domain is answered OKAY in both steppings.
+    // One performed before the reset, or accepted after it, is answered as
+    // any write to a read-only register. The reset starts at a swept distance
+    // from the write, so that some writes meet it and others do not.
+    read_only_across_reset();
 
     // An AXI read waiting through the reset sees CTRL at its reset value
     write_ctrl(32'h0);
@@ -3060,6 +3116,89 @@ module spondee_scu_tb;
   // Registers
   // --------------------------------------------------------------------------
 
+  // The read-only registers in address order: ID, PARAM, STATUS, CYCLES,
+  // ELEM_STALL, then the seven counters of each bank
+  localparam int READ_ONLY_COUNT = 5 + 7 * BANKS;
+
+  function automatic logic [11:0] read_only_reg(input int i);
+    logic [11:0] first[5];
+    first = '{REG_ID, REG_PARAM, REG_STATUS, REG_CYCLES, REG_ELEM_STALL};
+    return (i < 5) ? first[i] : bank_reg((i - 5) / 7, 4 * ((i - 5) % 7));
+  endfunction
+
+  function automatic string read_only_name(input int i);
+    string first[5];
+    string counter[7];
+    first   = '{"ID", "PARAM", "STATUS", "CYCLES", "ELEM_STALL"};
+    counter = '{"ELEMENTS", "RETIRED", "RETIRE_STALL", "PROBES", "FORWARDS", "RETRIES", "NOMATCHES"};
+    return (i < 5) ? first[i] : $sformatf("BANK%0d_%s", (i - 5) / 7, counter[(i - 5) % 7]);
+  endfunction
+
+  // What a quiet unit reads from read-only register i, by the bench's own
+  // counts; CYCLES is read against a window instead
+  function automatic logic [31:0] read_only_value(input int i);
+    int k;
+    k = (i - 5) / 7;
+    case (i)
+      0: return ID_VALUE;
+      1: return {12'h0, 4'(QUEUE_DEPTH), 4'(BANKS), 4'(LANES), 8'(ENTRIES)};
+      2: return {15'h0, 1'b1, wm_commit, wm_drained};
+      3: return 32'(count_cycles);
+      4: return 32'(count_elem_stall);
+      default:
+        case ((i - 5) % 7)
+          0: return 32'(count_elements[k]);
+          1: return 32'(count_retired[k]);
+          2: return 32'(count_retire_stall[k]);
+          3: return 32'(count_probes[k]);
+          4: return 32'(count_forwards[k]);
+          5: return 32'(count_retries[k]);
+          default: return 32'(count_nomatches[k]);
+        endcase
+    endcase
+  endfunction
+
+  // Each read-only register written once with the complement of what it
+  // holds, so that any byte written would show, under strobes, channel
+  // orders and byte offsets that vary. Each write is answered OKAY in
+  // stepping A and SLVERR in stepping B, and the register reads back
+  // unchanged. The unit is quiet, so only CYCLES moves meanwhile.
+  task automatic write_read_only_all(input string label);
+    logic [3:0]  strobes[6];
+    logic [3:0]  strobe;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0]  resp;
+    logic [11:0] addr;
+    string       name;
+    // All strobes on the first page; on the counters a pattern that gives
+    // every kind of counter all strobes in some bank
+    strobes = '{4'hF, 4'h1, 4'hF, 4'h0, 4'hF, 4'h6};
+    wait_quiet(label);
+    for (int i = 0; i < READ_ONLY_COUNT; i++) begin
+      addr   = read_only_reg(i);
+      name   = read_only_name(i);
+      value  = read_only_value(i);
+      strobe = (i < 5) ? 4'hF : strobes[(i - 5) % 6];
+      axi_write(addr | 12'((i / 3) % 4), ~value, strobe, resp, i % 3);
+      if (resp !== RESP_READ_ONLY)
+        fail($sformatf("stepping %s: write of %s (%03h) with strobes %h: response %b, expected %b (%s)", STEPPING, name,
+                       addr | 12'((i / 3) % 4), strobe, resp, RESP_READ_ONLY, READ_ONLY_NAME));
+      if (addr == REG_CYCLES) begin
+        axi_read(REG_CYCLES, data, resp);
+        if (resp !== RESP_OKAY || longint'(data) < last_ar_count_cycles - 8 || longint'(data) > last_r_count_cycles + 2)
+          fail($sformatf("CYCLES after a write (%s) reads %0d, expected %0d to %0d", label, data, last_ar_count_cycles,
+                         last_r_count_cycles));
+      end else begin
+        read_expect(addr, read_only_value(i), '1, $sformatf("%s after a write (%s)", name, label));
+      end
+    end
+    read_expect(REG_CTRL, {31'h0, count_enable}, '1, $sformatf("CTRL after %s", label));
+    check_counters(1, label);
+    $display("stepping %s: %0d read-only registers written, each answered %s and unchanged", STEPPING, READ_ONLY_COUNT,
+             READ_ONLY_NAME);
+  endtask
+
   task automatic test_axi();
     logic [31:0] data;
     logic [1:0]  resp;
@@ -3071,14 +3210,15 @@ module spondee_scu_tb;
     read_expect(REG_CTRL, 32'h1, '1, "CTRL at reset");
     read_expect(REG_STATUS, 32'h0001_0000, '1, "STATUS at reset");
 
-    // Writes to read-only registers are ignored
-    write_expect(REG_ID, 32'h0, 4'hF, RESP_OKAY);
+    // Writes to read-only registers change nothing, and are answered OKAY in
+    // stepping A and SLVERR in stepping B
+    write_expect(REG_ID, 32'h0, 4'hF, RESP_READ_ONLY);
     read_expect(REG_ID, ID_VALUE, '1, "ID after a write");
-    write_expect(REG_PARAM, 32'h0, 4'hF, RESP_OKAY, 1);
+    write_expect(REG_PARAM, 32'h0, 4'hF, RESP_READ_ONLY, 1);
     check_param();
-    write_expect(REG_STATUS, 32'hFFFF_FFFF, 4'hF, RESP_OKAY, 2);
-    write_expect(bank_reg(2, OFS_RETIRED), 32'h1234, 4'hF, RESP_OKAY);
-    write_expect(REG_CYCLES, 32'h0, 4'hF, RESP_OKAY);
+    write_expect(REG_STATUS, 32'hFFFF_FFFF, 4'hF, RESP_READ_ONLY, 2);
+    write_expect(bank_reg(2, OFS_RETIRED), 32'h1234, 4'hF, RESP_READ_ONLY);
+    write_expect(REG_CYCLES, 32'h0, 4'hF, RESP_READ_ONLY);
 
     // CTRL byte strobes
     write_ctrl(32'h0, 4'hE);
@@ -3091,6 +3231,14 @@ module spondee_scu_tb;
     read_expect(REG_CTRL, 32'h1, '1, "CTRL after setting count_enable");
     write_ctrl(32'h3, 4'h1);
     read_expect(REG_CTRL, 32'h1, '1, "CTRL after count_clear (reads 0)");
+
+    // CTRL answers OKAY whatever its strobes, in both steppings. Bit 0 of the
+    // data is 0 where strobe 0 is low, so that a write taken without its
+    // strobe would show; bit 1 is 0, so nothing is cleared
+    for (int s = 0; s < 16; s++) begin
+      write_ctrl(s[0] ? 32'hFFFF_FFFD : 32'hFFFF_FFFC, 4'(s));
+      read_expect(REG_CTRL, 32'h1, '1, $sformatf("CTRL after a write with strobes %h", s));
+    end
 
     // Address bits [1:0] are ignored
     read_expect(REG_ID | 12'h3, ID_VALUE, '1, "ID at byte address 3");
@@ -3138,6 +3286,18 @@ module spondee_scu_tb;
     check_counters(1, "register test");
     read_expect(REG_STATUS, {15'h0, 1'b1, wm_commit, wm_drained}, '1, "STATUS when quiet");
 
+    // Every read-only register written with counters that hold counts, then
+    // more traffic: the counters go on counting as before
+    write_read_only_all("writes to read-only registers");
+    mixed_program(60, 16, 25);
+    hold_commit = 1;
+    program_now();
+    wait_cycles(60);
+    hold_commit = 0;
+    wait_empty("traffic after writes to read-only registers");
+    retire_ready_all();
+    check_counters(1, "traffic after writes to read-only registers");
+
     // Counting stopped: counters hold their values
     write_ctrl(32'h0);
     for (int k = 0; k < BANKS; k++) begin
@@ -3165,6 +3325,7 @@ module spondee_scu_tb;
       if (resp !== RESP_DECERR || data !== 32'h0)
         fail($sformatf("read of unmapped %03h: data %08h response %b, expected DECERR with 0", unmapped[i], data, resp));
       write_expect(unmapped[i], 32'hFFFF_FFFF, 4'hF, RESP_DECERR, i % 3);
+      write_expect(unmapped[i] | 12'(i % 4), 32'h0000_0003, 4'(i), RESP_DECERR, (i + 1) % 3);
     end
     read_expect(REG_CTRL, 32'h1, '1, "CTRL after writes to unmapped addresses");
     check_counters(1, "after DECERR");
@@ -3443,6 +3604,11 @@ module spondee_scu_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+`ifdef SCU_STEPPING_B
+    $display("stepping B (SCU_STEPPING_B defined): a write to a read-only register expects SLVERR");
+`else
+    $display("stepping A (SCU_STEPPING_B not defined): a write to a read-only register expects OKAY");
+`endif
     void'($urandom(seed));
     max_cycles = 40000;
     trace_reset       = $test$plusargs("trace_reset");
