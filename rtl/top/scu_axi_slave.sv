@@ -42,6 +42,9 @@ module scu_axi_slave (
   output logic        req_wstrb,
   input  logic        ack_toggle,
   input  logic [31:0] read_data,
+`ifdef SCU_STEPPING_B
+  input  logic        request_refused,
+`endif
   input  logic        request_error
 );
 
@@ -160,7 +163,7 @@ module scu_axi_slave (
     end
   end
 
-  // Responses, OKAY or DECERR
+  // Error responses
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_error <= 1'b0;
@@ -175,6 +178,19 @@ module scu_axi_slave (
       end
     end
   end
+
+`ifdef SCU_STEPPING_B
+  // Response bit 1, set by SLVERR and DECERR alike
+  logic        b_fail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_fail <= 1'b0;
+    end else if (acked && req_write) begin
+      b_fail <= request_refused;
+    end
+  end
+`endif
 
   // Address and data holding registers
   scu_clock_gate u_aw_gate (
@@ -225,7 +241,11 @@ module scu_axi_slave (
 
   // Outputs
   assign axi_bvalid = b_valid;
+`ifdef SCU_STEPPING_B
+  assign axi_bresp  = {b_fail, b_error};
+`else
   assign axi_bresp  = {2{b_error}};
+`endif
   assign axi_rvalid = r_valid;
   assign axi_rdata  = r_data;
   assign axi_rresp  = {2{r_error}};

@@ -19,6 +19,9 @@ module scu_csr
   output logic                      ack_toggle,
   output logic [31:0]               read_data,
   output logic                      request_error,
+`ifdef SCU_STEPPING_B
+  output logic                      request_refused,
+`endif
 
   // Watermarks
   input  logic                      commit_valid,
@@ -249,5 +252,11 @@ module scu_csr
 
   assign read_data     = ack_in_reset ? '0 : register_data;
   assign request_error = ~ack_in_reset & register_error;
+
+`ifdef SCU_STEPPING_B
+  // Every write but one to CTRL is refused: SLVERR on a read-only register,
+  // DECERR with request_error on an unmapped address
+  assign request_refused = ~ack_in_reset & ~((req_addr[11:8] == 4'h0) & (req_addr[7:2] == WORD_CTRL));
+`endif
 
 endmodule

@@ -109,6 +109,9 @@ module spondee_scu
   logic                      ack_toggle;
   logic [31:0]               read_data;
   logic                      request_error;
+`ifdef SCU_STEPPING_B
+  logic                      request_refused;
+`endif
 
   // ---------------------------------------------------------------------------
   // Clocks and resets
@@ -414,6 +417,9 @@ module spondee_scu
     .req_wstrb     (req_wstrb),
     .ack_toggle    (ack_toggle),
     .read_data     (read_data),
+`ifdef SCU_STEPPING_B
+    .request_refused (request_refused),
+`endif
     .request_error (request_error)
   );
 
@@ -437,6 +443,9 @@ module spondee_scu
     .ack_toggle        (ack_toggle),
     .read_data         (read_data),
     .request_error     (request_error),
+`ifdef SCU_STEPPING_B
+    .request_refused   (request_refused),
+`endif
     .commit_valid      (entry_commit_valid),
     .commit            (entry_commit),
     .wm_drained        (wm_drained),
