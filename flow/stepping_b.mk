@@ -90,7 +90,7 @@ B0_TOP_BUILD  := $(B0_BUILD)/$(TOP_LEVEL)
 B0_TOP_VIEWS  := $(foreach part,$(TOP_PARTS),$(B0_BUILD)/$(part)/views/$(part).lef \
                       $(foreach corner,$(TOP_VIEW_CORNERS),$(B0_BUILD)/$(part)/views/$(part)_$(corner).lib))
 B0_TOP_GDS    := $(foreach part,$(TOP_PARTS),$(B0_BUILD)/$(part)/final/$(part).gds)
-B0_TOP_INPUTS := $(filter-out $(TOP_VIEWS),$(TOP_SCRIPTS)) $(B0_TOP_VIEWS) flow/lib/spares.tcl \
+B0_TOP_INPUTS := $(filter-out $(TOP_VIEWS),$(TOP_SCRIPTS)) $(B0_TOP_VIEWS) flow/lib/spares.tcl flow/lib/top_clock_report.tcl \
                     $(B0_TOP_BUILD)/spare_sites.tcl $(addprefix $(GRADE_SDC)/$(TOP_LEVEL),.sdc .func.sdc .shift.sdc) \
                     constraints/$(TOP_LEVEL).shift.sdc \
                     $(GRADE_TOP_BUILD)/final/$(TOP_LEVEL).odb $(GRADE_TOP_BUILD)/final/$(TOP_LEVEL).spef

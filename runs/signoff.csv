@@ -50,6 +50,23 @@ scu_bank_900,setup_slack_ns,0.038153
 scu_bank_900,synth_cells,22769
 scu_bank_900,timed_endpoints,28448
 scu_bank_900,wire_length_um,239309
+scu_bank_b0,bench_cycles,6863
+scu_bank_b0,bench_elem_per_cycle,4
+scu_bank_b0,bench_probe_latency,8
+scu_bank_b0,bench_probe_per_cycle,4
+scu_bank_b0,bench_retire_per_cycle,4
+scu_bank_b0,cell_area_um2,4671.69
+scu_bank_b0,core_area_um2,9859
+scu_bank_b0,die_area_um2,10150
+scu_bank_b0,excepted_endpoints,0
+scu_bank_b0,exceptions,4
+scu_bank_b0,hold_slack_ns,0.010765
+scu_bank_b0,period_ns,1
+scu_bank_b0,power_mw,21.6698
+scu_bank_b0,setup_slack_ns,0.027287
+scu_bank_b0,synth_cells,22769
+scu_bank_b0,timed_endpoints,28448
+scu_bank_b0,wire_length_um,239597
 scu_dist,bench_cycles,6863
 scu_dist,bench_elem_per_cycle,4
 scu_dist,bench_probe_latency,8
@@ -101,6 +118,23 @@ scu_dist_900,setup_slack_ns,0.021102
 scu_dist_900,synth_cells,19779
 scu_dist_900,timed_endpoints,23516
 scu_dist_900,wire_length_um,228182
+scu_dist_b0,bench_cycles,6863
+scu_dist_b0,bench_elem_per_cycle,4
+scu_dist_b0,bench_probe_latency,8
+scu_dist_b0,bench_probe_per_cycle,4
+scu_dist_b0,bench_retire_per_cycle,4
+scu_dist_b0,cell_area_um2,4175.49
+scu_dist_b0,core_area_um2,7230.66
+scu_dist_b0,die_area_um2,7470
+scu_dist_b0,excepted_endpoints,0
+scu_dist_b0,exceptions,4
+scu_dist_b0,hold_slack_ns,0.007559
+scu_dist_b0,period_ns,1
+scu_dist_b0,power_mw,5.03244
+scu_dist_b0,setup_slack_ns,0.016526
+scu_dist_b0,synth_cells,19779
+scu_dist_b0,timed_endpoints,23516
+scu_dist_b0,wire_length_um,228529
 spondee_scu,bench_cycles,6863
 spondee_scu,bench_elem_per_cycle,4
 spondee_scu,bench_probe_latency,8
@@ -155,3 +189,39 @@ spondee_scu_900,setup_slack_ns,0.099592
 spondee_scu_900,synth_cells,4888
 spondee_scu_900,timed_endpoints,9768
 spondee_scu_900,wire_length_um,91696.7
+spondee_scu_b0,bench_cycles,6863
+spondee_scu_b0,bench_elem_per_cycle,4
+spondee_scu_b0,bench_probe_latency,8
+spondee_scu_b0,bench_probe_per_cycle,4
+spondee_scu_b0,bench_retire_per_cycle,4
+spondee_scu_b0,cell_area_um2,1389.44
+spondee_scu_b0,core_area_um2,60828.3
+spondee_scu_b0,die_area_um2,61404
+spondee_scu_b0,excepted_endpoints,4
+spondee_scu_b0,exceptions,10
+spondee_scu_b0,hold_slack_ns,0.011466
+spondee_scu_b0,max_delays_ns,0.6
+spondee_scu_b0,period_ns,1
+spondee_scu_b0,power_mw,94.5205
+spondee_scu_b0,setup_slack_ns,0.026804
+spondee_scu_b0,synth_cells,4888
+spondee_scu_b0,timed_endpoints,9768
+spondee_scu_b0,wire_length_um,91963.8
+spondee_scu_b1,bench_cycles,6863
+spondee_scu_b1,bench_elem_per_cycle,4
+spondee_scu_b1,bench_probe_latency,8
+spondee_scu_b1,bench_probe_per_cycle,4
+spondee_scu_b1,bench_retire_per_cycle,4
+spondee_scu_b1,cell_area_um2,1389.44
+spondee_scu_b1,core_area_um2,60828.3
+spondee_scu_b1,die_area_um2,61404
+spondee_scu_b1,excepted_endpoints,4
+spondee_scu_b1,exceptions,10
+spondee_scu_b1,hold_slack_ns,0.01148
+spondee_scu_b1,max_delays_ns,0.6
+spondee_scu_b1,period_ns,1
+spondee_scu_b1,power_mw,94.5214
+spondee_scu_b1,setup_slack_ns,0.026661
+spondee_scu_b1,synth_cells,4878
+spondee_scu_b1,timed_endpoints,9772
+spondee_scu_b1,wire_length_um,92068.8

@@ -43,6 +43,12 @@ for level in scu_bank scu_dist spondee_scu; do
   grep -E "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)|^ +(fail|error)" $LOG/signoff-function-$level.log | sed 's/^/        /'
 done
 
+# Stepping B's bench on stepping B's RTL
+step function-spondee_scu_b1 signoff run signoff/spondee_scu_b1.toml --only lock,design,bench -j 4 \
+  --out $LOG/signoff-function-spondee_scu_b1
+grep -E "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)|^ +(fail|error)" $LOG/signoff-function-spondee_scu_b1.log \
+  | sed 's/^/        /'
+
 # ---------------------------------------------------------------- flow through placement
 step place make place-scu_bank place-scu_dist THREADS=$THREADS
 step equiv-scu_bank make equiv-layout-scu_bank THREADS=$THREADS

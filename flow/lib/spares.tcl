@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 if {[info exists ::env(PARTITION_BUILD)]} {
   source flow/lib/top_open.tcl
   source flow/lib/top_checks.tcl
+  source flow/lib/top_clock_report.tcl
 } else {
   source flow/lib/open.tcl
 }
@@ -157,7 +158,8 @@ foreach net $spare_nets {
 }
 
 # ---------------------------------------------------------------- routing
-# Only the tie nets are new, and the rest of the layout keeps its wires
+# Only the tie nets are new. The router keeps the other wires, but reroutes a
+# few neighbours of a cluster where the tie wires need their tracks.
 global_route -end_incremental -congestion_report_file $build/reports/spares_congestion.rpt
 detailed_route -output_drc $build/reports/spares_drc.rpt -verbose 1
 
@@ -182,4 +184,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/$level.spef
 read_spef $final/$level.spef
 timing_figures extracted
+if {[info exists ::env(PARTITION_BUILD)]} {
+  report_clock_tree spares core_clk
+  report_partition_clocks spares core_clk
+} else {
+  read_constraints $sdc
+  report_clock_tree spares core_clk
+}
 report_stage spares extracted

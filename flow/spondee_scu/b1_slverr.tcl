@@ -10,9 +10,9 @@
 #   b_fail <= !rst_n ? 0 : (acked && req_write) ? refused : b_fail
 #   refused = ~ack_in_reset & ~(address is CTRL)
 #
-# The nets below were found in the routed B0 netlist by exhaustive
-# simulation of their cones over the address, req_write and ack_in_reset
-# registers, and equivalence with stepping B's RTL proves the result.
+# The nets below were found in the routed B0 netlist by simulating their
+# cones over every value of the address, req_write and ack_in_reset
+# registers. Equivalence with stepping B's RTL proves the result.
 set change_name   "axi_bresp bit 1 from its own register (SLVERR)"
 set change_anchor {u_axi_slave.b_error$_SDFFE_PP0P_}
 
