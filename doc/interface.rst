@@ -624,7 +624,10 @@ elements and the ring are untouched, and an AXI reset never writes a register.
 ``axi_rst_n`` passes a two-flop synchronizer on ``axi_clk``. Counting edge 0 as
 the first rising edge of ``axi_clk`` at which ``axi_rst_n`` is sampled low, the
 ready signals are low from edge 1 on, and ``axi_bvalid`` and ``axi_rvalid`` from
-edge 2 on.
+edge 2 on. ``axi_bresp`` and ``axi_rresp`` are 2'b00 from edge 2 on as well,
+and after the release each stays 2'b00 until the first response on its channel,
+that is until the edge at which ``axi_bvalid`` or ``axi_rvalid`` first rises.
+This holds after the reset at power-up too. ``axi_rdata`` is not reset.
 
 13.3 First Cycle After a Reset
 ------------------------------

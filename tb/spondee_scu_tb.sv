@@ -279,6 +279,10 @@ module spondee_scu_tb;
   longint last_r_count_cycles;
   int     last_ar_wait;
 
+  // No response on the channel since the last AXI reset
+  bit     write_unanswered;
+  bit     read_unanswered;
+
   // Transfers open at the slave
   bit          aw_open;
   bit          w_open;
@@ -960,6 +964,23 @@ module spondee_scu_tb;
         fail($sformatf("AXI4-Lite bvalid or rvalid at edge %0d of an AXI reset", axi_low_edges - 1));
       monitor_axi_transfers();
     end
+
+    // Responses read OKAY from the edge at which the valids fall in an AXI
+    // reset until the first response of their kind, valid or not. Transfers
+    // are checked only with valid high, so a response register that missed
+    // its reset would show nowhere else.
+    if (axi_low_edges >= 4) begin
+      write_unanswered = 1;
+      read_unanswered  = 1;
+    end
+    if (axi_bvalid === 1'b1)
+      write_unanswered = 0;
+    if (axi_rvalid === 1'b1)
+      read_unanswered = 0;
+    if (write_unanswered && axi_bresp !== RESP_OKAY)
+      fail($sformatf("axi_bresp %b with no write response since the AXI reset", axi_bresp));
+    if (read_unanswered && axi_rresp !== RESP_OKAY)
+      fail($sformatf("axi_rresp %b with no read response since the AXI reset", axi_rresp));
 
     // The slave changes its outputs only at axi_clk edges
     outputs = {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_bresp, axi_rvalid, axi_rresp, axi_rdata};
@@ -1999,7 +2020,9 @@ module spondee_scu_tb;
   endtask
 
   task automatic test_reset_axi();
-    bit traffic_done;
+    bit          traffic_done;
+    logic [31:0] data;
+    logic [1:0]  resp;
 
     write_ctrl(32'h3);
     foreach (ret_mode[k]) begin
@@ -2052,6 +2075,18 @@ module spondee_scu_tb;
             axi_wvalid <= 1'b0;
         end
         axi_reset(8, 0);
+        write_expect(REG_CTRL, 32'h1, 4'h1, RESP_OKAY);
+
+        // DECERR on both channels, which sets every response bit in either
+        // stepping, then a reset and idle cycles before the next answers
+        write_expect(12'h018, 32'hFFFF_FFFF, 4'hF, RESP_DECERR);
+        axi_read(12'h018, data, resp);
+        if (resp !== RESP_DECERR || data !== 32'h0)
+          fail($sformatf("read of unmapped 018: data %08h response %b, expected DECERR with 0", data, resp));
+        axi_reset(RESET_CYCLES, 0);
+        repeat (16)
+          axi_edge();
+        read_expect(REG_CTRL, 32'h1, '1, "CTRL after an AXI reset that followed DECERR");
         write_expect(REG_CTRL, 32'h1, 4'h1, RESP_OKAY);
 
         // Shortest reset, then a read in its first cycle
@@ -3685,6 +3720,8 @@ module spondee_scu_tb;
     axi_previous_odd = 0;
     axi_outputs_previous = '0;
     last_ar_count_cycles = 0;
+    write_unanswered = 0;
+    read_unanswered  = 0;
     total_accepted   = 0;
     total_retired    = 0;
     total_responses  = 0;
