@@ -29,6 +29,24 @@ HANDOFF_PARTS_b1      := $(BUILD)/b0
 handoff_levels         = $(or $(HANDOFF_LEVELS_$(1)),$(HANDOFF_SDC_LEVELS))
 handoff_parts          = $(or $(HANDOFF_PARTS_$(1)),$(HANDOFF_LAYOUTS_$(1)))
 
+# Sign-off's parasitics of a level, which carry the via resistance that the
+# flow's extraction leaves out: $(call handoff_parasitics,REVISION,LEVEL,CORNER)
+handoff_parasitics     = $(BUILD)/signoff/$(2)$(if $(filter-out base,$(1)),_$(1))/parasitics/$(3).spef
+
+# ---------------------------------------------------------------- sequential views
+# The kit's clock gates give their falling GCLK arc the condition
+# "(ENA) + (!ENA * SE)". With test_mode at 1 the condition is constant, and
+# the timer then disables the gate's plain arc, so that no rising edge passes
+# any clock gate in scan shift. The timer reads copies without that condition.
+HANDOFF_LIBERTY   := $(HANDOFF_SDC)/liberty
+HANDOFF_SEQ_VIEWS := $(foreach vt,RVT LVT SLVT,$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(addprefix $(HANDOFF_LIBERTY)/,$(notdir $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_*.lib)))))
+
+$(HANDOFF_LIBERTY)/%.lib: $(KIT_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	@sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d;}' $< > $@
+	@if cmp -s $< $@; then rm $@; echo "$<: no clock gate condition to remove"; exit 1; fi
+
 .PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-bad handoff-sdc-force
 
 handoff-sdc-force:
@@ -37,19 +55,21 @@ handoff-sdc-force:
 # One file per revision, level, mode and corner, in
 # build/handoff-sdc/REVISION/LEVEL/LEVEL.MODE.CORNER.sdc. A level's files are
 # written again when the content of their inputs changes: the source
-# constraints, the sign-off installation's budget procedures, the final
-# netlist and SPEF, and at the top the partitions' views. The layouts and
-# views are in the checksums but are no prerequisites, so that no rule here
-# starts the layout flow.
+# constraints, the sign-off installation's budget procedures, the sequential
+# views, the final netlist, sign-off's parasitics, and at the top the
+# partitions' views. The layouts, parasitics and views are in the checksums
+# but are no prerequisites, so that no rule here starts the layout flow or
+# sign-off.
 define handoff_sdc_level
 HANDOFF_SDC_INPUTS_$(1)_$(2) := flow/lib/handoff_sdc.tcl flow/lib/corner_open.tcl flow/$(2)/setup.tcl \
   constraints/scu_common.sdc $(wildcard constraints/$(2).*sdc) \
   $(if $(filter-out base,$(1)),$(wildcard $(HANDOFF_SOURCE_$(1))/$(2).*sdc $(HANDOFF_SOURCE_$(1))/$(2)_*.sdc)) $(SIGNOFF_SDC_TCL) \
-  $(addprefix $(HANDOFF_LAYOUTS_$(1))/$(2)/final/$(2).,v spef) \
+  $(HANDOFF_SEQ_VIEWS) $(HANDOFF_LAYOUTS_$(1))/$(2)/final/$(2).v \
+  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(call handoff_parasitics,$(1),$(2),$(corner))) \
   $(if $(filter spondee_scu,$(2)),$(foreach part,scu_bank scu_dist,$(foreach corner,$(HANDOFF_SDC_CORNERS), \
     $(call handoff_parts,$(1))/$(part)/views/$(part)_$(corner).lib)))
 
-$(HANDOFF_SDC)/$(1)/$(2)/inputs.sum: handoff-sdc-force
+$(HANDOFF_SDC)/$(1)/$(2)/inputs.sum: handoff-sdc-force $(HANDOFF_SEQ_VIEWS)
 	@mkdir -p $$(@D)
 	@sha256sum $$(HANDOFF_SDC_INPUTS_$(1)_$(2)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -66,6 +86,7 @@ define handoff_sdc_file
 $(HANDOFF_SDC)/$(1)/$(2)/$(2).$(3).$(4).sdc: $(HANDOFF_SDC)/$(1)/$(2)/inputs.sum
 	@LEVEL=$(2) MODE=$(3) CORNER=$(4) LAYOUT_DIR=$(HANDOFF_LAYOUTS_$(1))/$(2)/final \
 	  PARTITION_BUILD=$(call handoff_parts,$(1)) SOURCE_SDC=$(HANDOFF_SOURCE_$(1))/$(2).$(3).sdc OUT_SDC=$$@ \
+	  PARASITICS=$(call handoff_parasitics,$(1),$(2),$(4)) TIMER_LIBERTY=$(HANDOFF_LIBERTY) \
 	  $(STA_RUN) flow/lib/handoff_sdc.tcl > $$(@:.sdc=.log) 2>&1 \
 	  || { rm -f $$@; grep -h -B2 -A10 "^Error" $$(@:.sdc=.log) | head -20; exit 1; }; \
 	grep -h "^$(2) handoff-sdc" $$(@:.sdc=.log) | sed "s/^/$(1) /"
@@ -79,10 +100,11 @@ handoff-sdc: $(HANDOFF_SDC_FILES)
 
 # ---------------------------------------------------------------- comparison
 # Every file timed against its source constraints on the same final netlist
-# and SPEF, one corner a session, into build/handoff-sdc/compare.txt
+# and sign-off's parasitics, one corner a session, into
+# build/handoff-sdc/compare.txt
 # $(call handoff_sdc_row,REVISION,LEVEL,MODE,CORNER,STANDALONE FILE)
 handoff_sdc_row = {$(2) $(1) $(3) $(4) $(HANDOFF_SOURCE_$(1))/$(2).$(3).sdc $(5) \
-  $(HANDOFF_LAYOUTS_$(1))/$(2)/final $(call handoff_parts,$(1))}
+  $(HANDOFF_LAYOUTS_$(1))/$(2)/final $(call handoff_parts,$(1)) $(call handoff_parasitics,$(1),$(2),$(4))}
 
 HANDOFF_SDC_ROWS := $(foreach revision,$(HANDOFF_SDC_REVISIONS),$(foreach level,$(call handoff_levels,$(revision)),\
   $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
@@ -90,7 +112,7 @@ HANDOFF_SDC_ROWS := $(foreach revision,$(HANDOFF_SDC_REVISIONS),$(foreach level,
 
 # $(call handoff_sdc_compare,ROWS,FOLDER,TABLE)
 define handoff_sdc_compare
-COMPARE_ROWS="$(1)" COMPARE_DIR=$(2) COMPARE_TABLE=$(3) COMPARE_RUN="$(STA_RUN)" \
+COMPARE_ROWS="$(1)" COMPARE_DIR=$(2) COMPARE_TABLE=$(3) COMPARE_RUN="$(STA_RUN)" TIMER_LIBERTY=$(HANDOFF_LIBERTY) \
   COMPARE_JOBS=$(THREADS) COMPARE_LIMIT=$(HANDOFF_SDC_LIMIT) $(STA_RUN) scripts/handoff_sdc_compare.tcl
 endef
 
@@ -99,7 +121,10 @@ check-handoff-sdc: $(HANDOFF_SDC_FILES)
 	@$(call handoff_sdc_compare,$(HANDOFF_SDC_ROWS),$(HANDOFF_SDC)/compare,$(HANDOFF_SDC)/compare.txt)
 
 # Each case edits a copy of one generated file, named by its path under
-# build/handoff-sdc; the comparison must fail on the port that the case names
+# build/handoff-sdc; the comparison must fail on the port that the case names.
+# A last case times the bank's scan shift at FF with the kit's own sequential
+# views, whose clock gates stop the rising edge, and must fail on the
+# registers left without it.
 HANDOFF_SDC_CASES := $(wildcard tests/cases/handoff_sdc_bad_*.sed)
 
 check-handoff-sdc-bad: $(HANDOFF_SDC_FILES)
@@ -114,8 +139,18 @@ check-handoff-sdc-bad: $(HANDOFF_SDC_FILES)
 	  case $$revision in base) layouts=$(HANDOFF_LAYOUTS_base); source=$(HANDOFF_SOURCE_base);; \
 	    900) layouts=$(HANDOFF_LAYOUTS_900); source=$(HANDOFF_SOURCE_900);; \
 	    *) layouts=$(HANDOFF_LAYOUTS_1000); source=$(HANDOFF_SOURCE_1000);; esac; \
-	  row="{$$level $$revision $$mode $$corner $$source/$$level.$$mode.sdc $$folder/$$name.sdc $$layouts/$$level/final $$layouts}"; \
+	  suffix=$$([ $$revision = base ] || echo _$$revision); \
+	  parasitics=$(BUILD)/signoff/$$level$$suffix/parasitics/$$corner.spef; \
+	  row="{$$level $$revision $$mode $$corner $$source/$$level.$$mode.sdc $$folder/$$name.sdc $$layouts/$$level/final $$layouts $$parasitics}"; \
 	  if $(call handoff_sdc_compare,$$row,$$folder,$$folder/compare.txt) > $$folder/run.log 2>&1; then \
 	    echo "$$case: the comparison passed a bad file"; exit 1; fi; \
 	  grep "through port $$item differs" $$folder/compare.txt || { echo "$$case: $$item did not fail"; exit 1; }; \
 	done
+	@folder=$(HANDOFF_SDC)/bad/kit_views; rm -rf $$folder; mkdir -p $$folder; \
+	row="$(call handoff_sdc_row,base,scu_bank,shift,FF,$(HANDOFF_SDC)/base/scu_bank/scu_bank.shift.FF.sdc)"; \
+	if COMPARE_ROWS="$$row" COMPARE_DIR=$$folder COMPARE_TABLE=$$folder/compare.txt COMPARE_RUN="$(STA_RUN)" \
+	     TIMER_LIBERTY=$(KIT_DIR)/lib/NLDM COMPARE_JOBS=$(THREADS) COMPARE_LIMIT=$(HANDOFF_SDC_LIMIT) \
+	     $(STA_RUN) scripts/handoff_sdc_compare.tcl > $$folder/run.log 2>&1; then \
+	  echo "kit views: the comparison passed with the clock gates closed in scan shift"; exit 1; fi; \
+	grep "register clock pins miss a clock edge" $$folder/compare.txt \
+	  || { echo "kit views: no register was found without a clock edge"; exit 1; }

@@ -23,10 +23,33 @@ if {[info exists ::env(COMPARE_SET)]} {
   }
 
   # A port load set after the parasitics counts only once they are read again
-  read_spef $layout/$level.spef
+  read_spef $parasitics
 
   puts [format "FIGURE setup %.6f" [sta::worst_slack -max]]
   puts [format "FIGURE hold %.6f" [sta::worst_slack -min]]
+
+  # Register clock pins that miss the rising or the falling clock edge. A
+  # clock gate whose view disables its rising arc leaves only the fall, and
+  # every check behind it is then left out of both sets alike. Spare flops,
+  # whose clock is tied off on their cluster's tie net, are no such pins.
+  set unclocked 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 1 && [string match spare_*_low [get_full_name $net]]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge max]
+      set reached [$paths has_next]
+      $paths finish
+      if {!$reached} {
+        incr unclocked
+        break
+      }
+    }
+  }
+  puts "FIGURE unclocked $unclocked"
   foreach port [get_ports *] {
     puts "PORT [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]"
   }
@@ -36,7 +59,8 @@ if {[info exists ::env(COMPARE_SET)]} {
 
 # ---------------------------------------------------------------- settings
 # Each row names: level, revision, mode, corner, source constraints,
-# standalone constraints, final layout folder and the partitions' build
+# standalone constraints, final layout folder, the partitions' build and the
+# parasitics
 set rows   $::env(COMPARE_ROWS)
 set folder $::env(COMPARE_DIR)
 set table  $::env(COMPARE_TABLE)
@@ -67,7 +91,7 @@ proc finish_oldest {} {
 
 foreach job $waiting {
   lassign $job row set
-  lassign $row level revision mode corner source_sdc alone_sdc layout partitions
+  lassign $row level revision mode corner source_sdc alone_sdc layout partitions parasitics
   set key "$level.$revision.$mode.$corner.$set"
   set ::env(COMPARE_SET) $set
   set ::env(COMPARE_SDC) [expr {$set eq "source" ? $source_sdc : $alone_sdc}]
@@ -75,6 +99,7 @@ foreach job $waiting {
   set ::env(CORNER) $corner
   set ::env(LAYOUT_DIR) $layout
   set ::env(PARTITION_BUILD) $partitions
+  set ::env(PARASITICS) $parasitics
   if {[llength $running] >= $jobs} {
     finish_oldest
   }
@@ -86,8 +111,8 @@ while {[llength $running] > 0} {
 }
 
 # ---------------------------------------------------------------- figures
-# {setup S hold H ports {NAME {SETUP HOLD}}} from a session's log, or the
-# reason that it has none
+# {setup S hold H unclocked N ports {NAME {SETUP HOLD}}} from a session's
+# log, or the reason that it has none
 proc figures {key} {
   global folder status
   set log $folder/$key.log
@@ -107,6 +132,10 @@ proc figures {key} {
     }
     dict set found $side $value
   }
+  if {![regexp -line {^FIGURE unclocked (\d+)$} $text -> count]} {
+    return -code error "$key: no count of unclocked registers, log in $log"
+  }
+  dict set found unclocked $count
   foreach {-> name setup hold} [regexp -all -line -inline {^PORT (\S+) (\S+) (\S+)$} $text] {
     dict set found ports $name [list $setup $hold]
   }
@@ -174,6 +203,13 @@ foreach row $rows {
       lappend notes [format "%s: worst %s slack differs by %.3f ps" $key $side $difference]
     }
   }
+  foreach {name figures} [list source $source alone $alone] {
+    set count [dict get $figures unclocked]
+    if {$count > 0} {
+      set verdict FAIL
+      lappend notes "$key: $count register clock pins miss a clock edge with the $name constraints"
+    }
+  }
   lassign [port_difference [dict get $source ports] [dict get $alone ports]] worst port side
   lappend cells [format %.3f $worst]
   if {$worst > $limit} {
@@ -188,8 +224,9 @@ foreach row $rows {
 
 set out [open $table w]
 puts $out "Worst slack (ps) with the source and with the standalone constraints, and the"
-puts $out "largest difference of the worst setup or hold slack through any port (Ports)."
-puts $out "A row fails when any difference exceeds $limit ps or a figure is missing.\n"
+puts $out "largest difference of the worst setup or hold slack through any port (Ports),"
+puts $out "with sign-off's parasitics. A row fails when any difference exceeds $limit ps,"
+puts $out "a figure is missing or a register clock pin misses a clock edge.\n"
 puts $out [join $lines \n]
 if {[llength $notes] > 0} {
   puts $out "\n[join $notes \n]"

@@ -2,10 +2,11 @@
 # corner_open.tcl : final netlist and parasitics at one corner
 # ============================================================================
 
-set level    $::env(LEVEL)
-set corner   $::env(CORNER)
-set layout   $::env(LAYOUT_DIR)
-set platform $::env(FLOW_HOME)/platforms/asap7
+set level      $::env(LEVEL)
+set corner     $::env(CORNER)
+set layout     $::env(LAYOUT_DIR)
+set parasitics $::env(PARASITICS)
+set platform   $::env(FLOW_HOME)/platforms/asap7
 
 source flow/$level/setup.tcl
 
@@ -17,7 +18,14 @@ source flow/$level/setup.tcl
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     set views [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]]
-    read_liberty [lindex $views 0]
+    set view [lindex $views 0]
+
+    # The kit's clock gates stop the rising edge in scan shift, so the
+    # sequential views come from copies whose gates pass it, as in sign-off.
+    if {$group eq "SEQ"} {
+      set view $::env(TIMER_LIBERTY)/[file tail $view]
+    }
+    read_liberty $view
   }
 }
 foreach macro $macro_cells {
@@ -28,7 +36,8 @@ foreach partition $partition_cells {
 }
 
 # ---------------------------------------------------------------- netlist and parasitics
-# The flow extracts one RC set, so every corner reads the same SPEF
+# Sign-off's extraction of this corner, which adds the via resistance that
+# the flow's own extraction leaves out
 read_verilog $layout/$level.v
 link_design $top_module
-read_spef $layout/$level.spef
+read_spef $parasitics
