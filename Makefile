@@ -6,7 +6,7 @@ SHELL  := /bin/bash
 LEVELS := scu_bank scu_dist spondee_scu
 BUILD  := build
 
-.PHONY: all help model bench signoff-ci signoff handoff ci layout-hashes check-layout-hashes
+.PHONY: all help model bench signoff-ci signoff handoff ci layout-hashes check-layout-hashes spare-table
 
 all: help
 
@@ -68,6 +68,16 @@ signoff:
 	$(MAKE) own-checks-b1 || failed="$$failed own-checks-b1"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
+# ---------------------------------------------------------------- spare places
+# The cluster places of each level in B0, and the spares that B1 took,
+# written into the integration notes' companion document
+spare-table: b0 b1
+	@$(PYTHON) scripts/spare_table.py \
+	  --level scu_bank=$(BUILD)/b0/scu_bank/final/scu_bank.def \
+	  --level scu_dist=$(BUILD)/b0/scu_dist/final/scu_dist.def \
+	  --level spondee_scu=$(BUILD)/b0/spondee_scu/final/spondee_scu.def,$(BUILD)/b1/spondee_scu/final/spondee_scu.def \
+	  > doc/spare_clusters.rst
+
 # ---------------------------------------------------------------- released layouts
 # The DEF and GDS of the 870 MHz, 900 MHz and 1.0 GHz revisions, against the
 # SHA-256 of release 1.1. layout-hashes writes the list from a build.
@@ -89,7 +99,8 @@ check-layout-hashes:
 # build/handoff/b0 (spares) and build/handoff/b1 (the metal change at the top,
 # with B0's partitions). A revision's constraints read the base's, so both
 # sets are copied side by side. The standalone constraints of each mode and
-# corner go beside them.
+# corner go beside them. The SPEF of each corner is the sign-off command's
+# extraction, so the hand-off reads the sign-off runs of every configuration.
 HANDOFF := $(BUILD)/handoff
 
 handoff: gds views gds-spondee_scu views-spondee_scu eco eco-spondee_scu grade b0 b1 handoff-sdc
@@ -98,9 +109,15 @@ handoff: gds views gds-spondee_scu views-spondee_scu eco eco-spondee_scu grade b
 	    case $$revision in base) from=$(BUILD);; 900) from=$(BUILD)/eco;; 1000) from=$(BUILD)/1000;; \
 	      b0) from=$(BUILD)/b0;; *) from=$(BUILD)/b1; [ $$level = spondee_scu ] || from=$(BUILD)/b0;; esac; \
 	    to=$(HANDOFF)/$$revision/$$level; \
+	    config=$$level; \
+	    case $$revision in base) ;; b1) config=$${level}_b0; [ $$level = spondee_scu ] && config=$${level}_b1;; \
+	      *) config=$${level}_$$revision;; esac; \
 	    mkdir -p $$to/constraints; \
-	    cp $$from/$$level/final/$$level.gds $$from/$$level/final/$$level.v $$from/$$level/final/$$level.spef \
+	    cp $$from/$$level/final/$$level.gds $$from/$$level/final/$$level.v \
 	       $$from/$$level/views/$$level.lef $$from/$$level/views/$${level}_*.lib $$to/ || exit 1; \
+	    for corner in SS TT FF; do \
+	      cp $(BUILD)/signoff/$$config/parasitics/$$corner.spef $$to/$${level}_$$corner.spef || exit 1; \
+	    done; \
 	    cp constraints/scu_common.sdc constraints/$$level.sdc constraints/$$level.func.sdc \
 	       constraints/$$level.shift.sdc $$to/constraints/ || exit 1; \
 	    if [ $$revision = 900 ]; then \

@@ -10,9 +10,11 @@ Spondee-SCU is handed to chip integration as one hard block, ``spondee_scu``,
 partition inside it. One copy is placed beside each of the 32 cores. It is
 delivered in three revisions from one frozen floorplan: the base signed off at
 870 MHz, the ECO revision at 900 MHz, and the 1.0 GHz grade, made from the
-routed 900 MHz layouts by resizing, threshold swaps and buffering. Pins,
-outline, M7 reservation, partition places, SRAM places and supply pins are
-the same in all three.
+routed 900 MHz layouts by resizing, threshold swaps and buffering. Stepping B
+follows the grade in two layouts at 1.0 GHz: B0 adds spare cells to every
+level in all layers, and B1 changes the AXI4-Lite write response in metal
+alone on B0 (section 11). Pins, outline, M7 reservation, partition places,
+SRAM places and supply pins are the same in all of them.
 
 The ports and their rules are given in the Spondee-SCU Interface
 Specification, and the design in the Spondee-SCU Specification.
@@ -139,6 +141,30 @@ Mean without the    ``views-spondee_scu``,         ``spondee_scu/views/SS.log``,
 driving cell        ``eco-views-spondee_scu``      ``eco/spondee_scu/views/SS.log``            201b18f
 ==================  =============================  ==========================================  ========
 
+Stepping B keeps the grade's tree. B0 adds no clocked cell, since the spare
+flops' clocks are tied off, and B1 adds one sink, the new response register,
+to the AXI leaf net ``clknet_leaf_3__02210_``. The following table gives the
+insertion delays of both, from the top's clock reports of the B0 stage
+(``b0/spondee_scu/reports/spares_partition_clocks.rpt``) and the B1 stage
+(``b1/spondee_scu/reports/change_partition_clocks.rpt``), at commit 984097b.
+The partitions' views of B0 move the late end of their trees by 0.3 ps at
+most, and the spread of the means is 33.2 ps at SS and 24.6 ps at FF.
+
+====================  ==========  ==========  ==========  ==========
+Registers             B0 at SS    B1 at SS    B0 at FF    B1 at FF
+====================  ==========  ==========  ==========  ==========
+top's own, mean       371.4 ps    371.4 ps    217.9 ps    217.9 ps
+``u_bank0``           360.2 ps    360.2 ps    212.3 ps    212.3 ps
+``u_bank1``           374.9 ps    374.9 ps    218.3 ps    218.3 ps
+``u_bank2``           376.7 ps    376.7 ps    215.2 ps    215.2 ps
+``u_bank3``           357.9 ps    357.9 ps    207.9 ps    207.9 ps
+``u_dist``            391.1 ps    391.1 ps    232.4 ps    232.4 ps
+====================  ==========  ==========  ==========  ==========
+
+B1's new sink raises the latest arrival on its leaf net at SS from 398.0 ps
+to 399.8 ps, and the AXI domain's worst setup skew from 108.2 ps to 110.0 ps
+(section 11.4).
+
 
 3 Resets
 ========
@@ -191,21 +217,22 @@ Each interface is given a share of its clock's period outside the block, as an
 input delay for inputs and an output delay for outputs, counted from the mean
 clock arrival at the block's registers. The block meets the rest inside. The
 share is the binding figure. The constraints round each budget up to a whole
-picosecond. The following table gives the budgets of the three revisions to
-the nearest picosecond.
+picosecond. The following table gives the budgets of the three revisions and
+of stepping B, which runs at 1.0 GHz with the grade's constraints, to the
+nearest picosecond.
 
-==========================  =======  ==========  ======  ===========  ===========  ===========
-Interface                   Edge     Clock       Share   870 MHz      900 MHz      1.0 GHz
-==========================  =======  ==========  ======  ===========  ===========  ===========
-``elem_*``, in and out      west     core_clk    40%     460 ps       444 ps       400 ps
-``probe_*``, in              west     core_clk    45%     517 ps       500 ps       450 ps
-``probe_*``, out             west     core_clk    50%     575 ps       556 ps       500 ps
-``ret_*``, in and out       east     core_clk    40%     460 ps       444 ps       400 ps
-``wm_*``, in and out        north    core_clk    55%     632 ps       611 ps       550 ps
-``axi_clk_en``, in          north    core_clk    50%     575 ps       556 ps       500 ps
-``axi_*``, in and out       north    axi_clk     50%     1,149 ps     1,111 ps     1,000 ps
-``scan_*``, in and out      south    scan_clk    40%     4,000 ps     4,000 ps     4,000 ps
-==========================  =======  ==========  ======  ===========  ===========  ===========
+==========================  =======  ==========  ======  ===========  ===========  ===========  ===========
+Interface                   Edge     Clock       Share   870 MHz      900 MHz      1.0 GHz      B0, B1
+==========================  =======  ==========  ======  ===========  ===========  ===========  ===========
+``elem_*``, in and out      west     core_clk    40%     460 ps       444 ps       400 ps       400 ps
+``probe_*``, in              west     core_clk    45%     517 ps       500 ps       450 ps      450 ps
+``probe_*``, out             west     core_clk    50%     575 ps       556 ps       500 ps      500 ps
+``ret_*``, in and out       east     core_clk    40%     460 ps       444 ps       400 ps       400 ps
+``wm_*``, in and out        north    core_clk    55%     632 ps       611 ps       550 ps       550 ps
+``axi_clk_en``, in          north    core_clk    50%     575 ps       556 ps       500 ps       500 ps
+``axi_*``, in and out       north    axi_clk     50%     1,149 ps     1,111 ps     1,000 ps     1,000 ps
+``scan_*``, in and out      south    scan_clk    40%     4,000 ps     4,000 ps     4,000 ps     4,000 ps
+==========================  =======  ==========  ======  ===========  ===========  ===========  ===========
 
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and every output
 to drive 4 fF. ``wm_commit`` comes from the distant reorder buffer, which is why
@@ -405,24 +432,28 @@ the top's. The following table gives the shares and the measured drops of
 the three revisions, VDD / VSS, with the commit of the layout flow that made
 each level's layout.
 
-=====================  =====  =======  ================  ================  ================  ==========================
-Level                  Share  Limit    870 MHz           900 MHz           1.0 GHz           Layouts
-=====================  =====  =======  ================  ================  ================  ==========================
-``spondee_scu``        2%     12.6 mV  1.703% / 1.777%   1.742% / 1.818%   1.877% / 1.959%   b471d6c, 201b18f, 44fa3f3
-``scu_bank``           1%     6.3 mV   0.397% / 0.413%   0.406% / 0.422%   0.433% / 0.450%   9054ad3, 7ab8c25, 44fa3f3
-``scu_dist``           1%     6.3 mV   0.116% / 0.116%   0.120% / 0.120%   0.133% / 0.133%   9054ad3, 7ab8c25, 44fa3f3
-bank and top, summed   3%     18.9 mV  2.100% / 2.190%   2.148% / 2.240%   2.311% / 2.409%
-distribution and top,  3%     18.9 mV  1.819% / 1.893%   1.862% / 1.938%   2.011% / 2.092%
+=====================  =====  =======  ================  ================  ================  ================  ===================================
+Level                  Share  Limit    870 MHz           900 MHz           1.0 GHz           B0 and B1         Layouts
+=====================  =====  =======  ================  ================  ================  ================  ===================================
+``spondee_scu``        2%     12.6 mV  1.703% / 1.777%   1.742% / 1.818%   1.877% / 1.959%   1.877% / 1.959%   b471d6c, 201b18f, 44fa3f3, 984097b
+``scu_bank``           1%     6.3 mV   0.397% / 0.413%   0.406% / 0.422%   0.433% / 0.450%   0.433% / 0.450%   9054ad3, 7ab8c25, 44fa3f3, 984097b
+``scu_dist``           1%     6.3 mV   0.116% / 0.116%   0.120% / 0.120%   0.133% / 0.133%   0.133% / 0.133%   9054ad3, 7ab8c25, 44fa3f3, 984097b
+bank and top, summed   3%     18.9 mV  2.100% / 2.190%   2.148% / 2.240%   2.311% / 2.409%   2.311% / 2.409%
+distribution and top,  3%     18.9 mV  1.819% / 1.893%   1.862% / 1.938%   2.011% / 2.092%   2.011% / 2.092%
 summed
-=====================  =====  =======  ================  ================  ================  ==========================
+=====================  =====  =======  ================  ================  ================  ================  ===================================
 
 The level figures are the sign-off command's ``ir`` check in each
 configuration's report (``build/signoff/CONFIG/report.json``), from the
 recorded sign-off runs of ``signoff/LEVEL.toml``, ``signoff/LEVEL_900.toml``
-and ``signoff/LEVEL_1000.toml`` on those layouts. The sums are those of
-``make own-checks`` (``build/checks/targets.rpt``), ``make own-checks-eco``
-(``build/checks/eco/targets.rpt``) and ``make own-checks-1000``
-(``build/checks/1000/targets.rpt``), which read the same reports. At 1.0 GHz
+and ``signoff/LEVEL_1000.toml`` on those layouts, and of the ``_b0``
+configurations and ``spondee_scu_b1`` in the main build at commit 984097b. The
+sums are those of ``make own-checks`` (``build/checks/targets.rpt``), ``make
+own-checks-eco`` (``build/checks/eco/targets.rpt``), ``make own-checks-1000``
+(``build/checks/1000/targets.rpt``) and ``make own-checks-b0`` and ``-b1``,
+which read the same reports. The spares of B0 switch nothing, and B1's six
+joined cells switch only with the AXI write responses, so neither changes a
+drop in its last digit. At 1.0 GHz
 the top's own drop comes within 0.041 points of its 2% share, because every
 level draws more current. The clean
 rebuild of commit f9e0f75 and the release run of commit 6aa3b35 (``make
@@ -441,11 +472,14 @@ includes these. The drops rest on that estimate (section 10).
 9 Hand-Off Views
 ================
 
-``make handoff`` builds the views of every level of the three revisions and
+``make handoff`` builds the views of every level of the five layouts and
 gathers each level's into ``build/handoff/REVISION/LEVEL/``, where REVISION is
-``base`` for the 870 MHz base, ``900`` for the 900 MHz ECO revision and
-``1000`` for the 1.0 GHz grade. They are built from ``build/LEVEL/``,
-``build/eco/LEVEL/`` and ``build/1000/LEVEL/``. The following table gives the
+``base`` for the 870 MHz base, ``900`` for the 900 MHz ECO revision,
+``1000`` for the 1.0 GHz grade, and ``b0`` and ``b1`` for stepping B. They are
+built from ``build/LEVEL/``, ``build/eco/LEVEL/``, ``build/1000/LEVEL/`` and
+``build/b0/LEVEL/``, with B1's top from ``build/b1/spondee_scu/`` among B0's
+partitions. The SPEF files come from the sign-off runs, so ``make handoff``
+follows ``make signoff``. The following table gives the
 files of one level, with paths under its folder. The partitions' folders are
 handed off with the top's.
 
@@ -462,8 +496,9 @@ Liberty                  all       ``LEVEL_SS.lib``, ``LEVEL_TT.lib``,       Tim
                                                                              a driving cell
 Netlist                  all       ``LEVEL.v``                               Verilog netlist after routing, or after the
                                                                              ECO round
-SPEF                     all       ``LEVEL.spef``                            Extracted parasitics of the kit's one RC set,
-                                                                             which every corner reads
+SPEF                     all       ``LEVEL_SS.spef``, ``LEVEL_TT.spef``,     The sign-off command's extraction of each
+                                   ``LEVEL_FF.spef``                         corner, with via resistance, from its run of
+                                                                             the revision's configuration
 Source constraints       all       ``constraints/scu_common.sdc``,           Constraints of each mode at 870 MHz. They
                                    ``LEVEL.sdc``, ``LEVEL.func.sdc``,        read the sign-off installation and count the
                                    ``LEVEL.shift.sdc``                       port budgets from the clock tree of the
@@ -483,6 +518,12 @@ ECO scripts              900       ``eco.tcl``, ``top_eco.tcl``,             The
 Grade scripts            1000      ``eco.tcl``, ``top_eco.tcl``,             The grade's rounds, the same scripts with the
                                    ``LEVEL_grade_1000.tcl``                  grade's settings, in
                                                                              ``build/handoff/1000/scripts/``
+Source constraints       b0, b1    ``constraints/1000/``, as for ``1000``    Stepping B runs at 1.0 GHz with the grade's
+                                                                             constraints
+Spare scripts            b0        ``spares.tcl``, ``spare_sites.py``,       The spare stage and its cluster sites, in
+                                   ``stepping_b.mk``                         ``build/handoff/b0/scripts/``
+Metal change scripts     b1        ``metal_eco.tcl``, ``b1_slverr.tcl``,     The metal-only stage and the settings of B1's
+                                   ``stepping_b.mk``                         change, in ``build/handoff/b1/scripts/``
 =======================  ========  ========================================  ==============================================
 
 9.1 Standalone Constraints
@@ -505,16 +546,67 @@ for an output, early for ``-min`` and late for ``-max``, so each file holds at
 its own corner only, as a timing view takes it.
 
 ``make check-handoff-sdc`` times every file against its source constraints on
-the same final netlist and SPEF, in two OpenSTA sessions with the one corner
-loaded, and writes the table ``build/handoff-sdc/compare.txt``. A row fails
-when the worst setup or hold slack, or the worst slack through any port,
-differs by more than 1 ps, or when a figure is missing. On the layouts handed
-off all 36 rows pass. No difference exceeds 0.001 ps in the first two
-revisions, nor 0.006 ps in the grade. The SPEF is the
-flow's and not the one that sign-off extracts, so these slacks are not the
-sign-off figures. ``make check-handoff-sdc-bad`` moves the bank's
+the same final netlist and sign-off's parasitics of that corner, in two
+OpenSTA sessions with the one corner loaded, and writes the table
+``build/handoff-sdc/compare.txt``. A row fails when the worst setup or hold
+slack, or the worst slack through any port, differs by more than 1 ps, when a
+figure is missing, or when a register clock pin misses a clock edge (the
+spare flops, whose clocks are tied off, aside). On the layouts of this
+release all 52 rows of the five layouts pass, no difference exceeds 0.001 ps,
+and every worst hold slack at FF equals the sign-off command's (main build,
+commit 984097b, with the released revisions' parasitics from sign-off runs of
+their configurations). ``make check-handoff-sdc-bad`` moves the bank's
 ``ret_ready`` budget 5 ps later in one file, and the comparison fails on that
-port by 5.000 ps while both worst slacks stay the same.
+port by 5.000 ps while both worst slacks stay the same. It then times the
+bank's scan shift at FF with the kit's own views, and the comparison fails on
+the 5,829 register clock pins left without a rising edge.
+
+Both scripts read copies of the kit's sequential views in which the clock
+gates pass the rising edge in scan shift. The kit gives the falling arc of
+each clock gate the condition ``(ENA) + (!ENA * SE)``, which ``test_mode``
+holds true in scan shift, and OpenSTA then disables the gate's plain arc, so
+that no rising edge reaches a register behind a gate. The sign-off command
+times with the same correction. Release 1.1's standalone files were written
+and compared with the kit's views and the flow's own extraction. In scan
+shift their port budgets therefore counted from a mean clock arrival over the
+ungated registers alone, 6.1 ps early in the banks, 0.5 ps in the
+distribution and 12.3 ps at the top, and the top's functional budgets 6.4 ps
+early through the extraction. Their comparison agreed to 0.006 ps, since both
+sets were timed alike, but its scan-shift rows left out every register behind
+a clock gate (section 9.2).
+
+9.2 Hold at the FF Corner
+-------------------------
+
+Every hold figure of these notes and of the README is the sign-off command's,
+timed on its own extraction, with via resistance, and with every clock gate
+passing the clock. The worst hold slack at FF is the same in functional mode
+and in scan shift at every level. The following table gives it with its
+source, and the figures that release 1.1's standalone scan-shift files gave.
+
+==============================  ========  ========  ========  ==================================
+Hold at FF                      870 MHz   900 MHz   1.0 GHz   Source
+==============================  ========  ========  ========  ==================================
+Bank, worst                     +11.6 ps  +11.6 ps  +10.9 ps  Sign-off ``slack``, every mode
+Distribution, worst             +11.4 ps  +11.4 ps  +7.6 ps   Sign-off ``slack``, every mode
+Top, worst                      +11.5 ps  +11.5 ps  +11.5 ps  Sign-off ``slack``, every mode
+Bank ``elem_*`` inputs, scan    +6.5 ps   +6.6 ps   +6.4 ps   Release 1.1 standalone constraints,
+shift                                                         timed on sign-off's parasitics
+                                                              with the corrected views
+Bank, scan shift, release 1.1   +6.9 ps   +6.9 ps   +6.8 ps   Release 1.1 comparison table, the
+comparison                                                    flow's extraction and the kit's
+                                                              views
+==============================  ========  ========  ========  ==================================
+
+Where a chip times a bank with release 1.1's standalone scan-shift files, the
+fourth row binds, at the bank's element-lane inputs: the chip must then hold
+those inputs 6.1 ps longer than the files ask, or take the files of this
+release, which carry sign-off's budgets and give the first row. The
+distribution's and the top's release 1.1 files give sign-off's figures at
+FF, so their lower figure is sign-off's. The comparison's scan-shift rows of
+release 1.1 (bank +6.9 ps, distribution +16.7 ps, top +14.5 ps) are no hold
+figures of the block, because they leave out the registers behind clock
+gates.
 
 10 Estimates
 ============
@@ -587,3 +679,168 @@ and adds no cell in the bank. The ``minimum_period`` of the bank views'
 ``clk`` pin at SS (1,106.9 ps at 870 MHz, 1,089.8 ps at 900 MHz, 981.0 ps at
 1.0 GHz) matches the period less the worst slack in the flow's own timing
 (42.5 ps, 21.3 ps and 19.0 ps), not an SRAM path.
+
+
+11 Stepping B
+=============
+
+Stepping B answers a write to a read-only register with SLVERR, where
+stepping A answers OKAY (section 11.1). It is made in two layouts on the
+routed 1.0 GHz grade. B0 places spare cells in every level and keeps the
+function and every cell of the grade, so B0 is still stepping A. B1 joins six
+of the top's spares in metal to make stepping B. The base layers of B1 are
+those of B0, so one set of base masks serves both steppings.
+
+The RTL of both steppings is kept on one branch. The define
+``SCU_STEPPING_B`` selects stepping B in ``rtl/top/scu_axi_slave.sv``,
+``rtl/top/scu_csr.sv`` and ``rtl/top/spondee_scu.sv``, and without it the
+source reads exactly as stepping A did, so the synthesized netlists of every
+level and the released layouts are unchanged. The design file of each
+configuration gives the define to the RTL and to the testbench: only
+``designs/spondee_scu_b1.json`` sets it.
+
+11.1 Register Map
+-----------------
+
+The register map and every read are the same in both steppings. The
+following table gives the write responses.
+
+==================================  ====================  ====================
+Write                               Stepping A            Stepping B
+==================================  ====================  ====================
+CTRL, any strobes                   OKAY (2'b00)          OKAY (2'b00)
+Read-only register (every mapped    OKAY (2'b00),         SLVERR (2'b10),
+register but CTRL), any strobes     nothing written       nothing written
+Unmapped address                    DECERR (2'b11)        DECERR (2'b11)
+Any address, reaching the           OKAY (2'b00),         OKAY (2'b00),
+registers during a core reset       nothing written       nothing written
+==================================  ====================  ====================
+
+In stepping A one register, ``b_error``, drives both bits of ``axi_bresp``.
+Stepping B gives bit 1 a register of its own, ``b_fail``, loaded with each
+write response: set for every write but one to CTRL, and clear for a write
+that meets a core reset. ``b_error`` keeps bit 0, which is set for DECERR
+alone. A driver that must run on both steppings can treat SLVERR and OKAY
+alike for a write to a read-only register.
+
+11.2 Spare Cells
+----------------
+
+Every level holds spare clusters in B0. A cluster contains the cells of the
+following table, every input tied low through the cluster's own tie cell
+(``TIELOx1``), outputs open, and the flops' clock, data, scan input and scan
+enable tied off, so no spare flop is on a scan chain. The cells are fixed and
+held from every repair (``dont_touch``), and their names begin with
+``spare_NN_``, NN being the cluster. The library's scan flop has no reset pin,
+and every register of the design is reset through the logic ahead of its D
+input, so a spare flop is reset in the same way through a spare NAND2 or
+NOR2.
+
+=========  ========================  =====
+Kind       Cell                      Count
+=========  ========================  =====
+NAND2      ``NAND2xp5_ASAP7_75t_R``  2
+NOR2       ``NOR2xp33_ASAP7_75t_R``  2
+Inverter   ``INVx1_ASAP7_75t_R``     2
+Buffer     ``BUFx2_ASAP7_75t_R``     1
+AO22       ``AO22x1_ASAP7_75t_R``    1
+OA22       ``OA22x2_ASAP7_75t_R``    1
+XOR2       ``XOR2xp5_ASAP7_75t_R``   1
+Scan flop  ``SDFHx1_ASAP7_75t_R``    2
+Tie        ``TIELOx1_ASAP7_75t_R``   1
+=========  ========================  =====
+
+The clusters stand on a regular grid of each level's rows and were placed in
+free sites only, with every cell of the 1.0 GHz layout locked. The grid of a
+partition divides its rows into columns and lines, and a point that falls on
+an SRAM is moved to the nearest row. The top's cells lie in strips around the
+partitions, so its clusters stand on the fewest points of a 5 um lattice of
+its rows that bring every top cell within 26 um, which leaves 4 um for the
+spread of a cluster's cells. The following table gives the inventory of each
+level, with the cells counted in the 1.0 GHz layout. The place of every
+cluster is listed in the companion document Spondee-SCU Spare Cluster Places,
+which ``make spare-table`` writes from the layouts.
+
+=================  ========  ==========================  ======  ======  =======  ==========  ============  ==============
+Level              Clusters  Grid                        Spares  Ties    Share    Farthest    Used by B1    Left after B1
+                                                                                  cell
+=================  ========  ==========================  ======  ======  =======  ==========  ============  ==============
+``scu_bank``       27        9 columns, 19.3 um apart,   324     27      1.10%    19.1 um     0             324
+                             by 3 lines, 18.9 um apart
+``scu_dist``       27        3 columns, 14.3 um apart,   324     27      1.18%    17.7 um     0             324
+                             by 9 lines, 18.4 um apart
+``spondee_scu``    41        cover from a 5 um lattice   492     41      4.14%    26.6 um     6             486
+=================  ========  ==========================  ======  ======  =======  ==========  ============  ==============
+
+The share counts the spares without their tie cells against the level's cells
+in the 1.0 GHz layout (29,566, 27,528 and 11,886). The target is 1% to 2%
+with every cell within 30 um. The partitions meet both. The top meets the
+reach, and its share is 4.14%, an open item of the project's spare check
+(``scripts/check_spares.py``), because its 11,886 cells are spread along the
+edge columns and channels around the partitions. After B1 the top has 81
+NAND2, 82 NOR2, 80 inverters, 41 buffers, 40 AO22, 40 OA22, 41 XOR2 and 81
+scan flops left.
+
+11.3 Metal-Only Changes
+-----------------------
+
+A change in metal alone starts from the routed B0 database of the level and
+is a settings file for ``flow/lib/metal_eco.tcl``, as
+``flow/spondee_scu/b1_slverr.tcl`` is for B1. The settings name the change,
+the register beside which it works (the anchor), each spare by role and kind
+with the cell nearest which it is taken, every pin to connect with its net
+or its driving spare, and the layers of the global routes. The stage then
+releases the spares it takes, connects the pins, puts a new flop into the
+nearest scan chain on its own clock net right after that chain's register,
+checks that no cell was added, moved, resized or removed, and routes only
+the nets that changed. A net that only gains a pin keeps its wire, and the
+router adds the branch. The steps of the next change are:
+
+1. Write the new RTL behind a define and synthesize it (``make synth-b`` does
+   this for stepping B).
+2. Find in the routed netlist the nets that carry the new logic's inputs. For
+   B1 the cones of the candidate nets were simulated over every value of the
+   address, ``req_write`` and ``ack_in_reset`` registers, with a script kept
+   outside the project, and the sign-off ``equiv`` and ``rtl`` checks prove
+   the result.
+3. Write the settings, naming spares near the logic they join, and run the
+   stage (``make b1-round`` for B1).
+4. Sign off with ``[frozen]`` from the B0 DEF, keeping ``base_layers``,
+   ``pins``, ``pin_order`` and ``outline``, with ``layers`` listing every
+   metal and via layer that must stay, and with ``equiv`` and ``rtl`` against
+   the new RTL. The B1 sign-off holds M6 to M9 and V5 to V8.
+
+The stage is written for the top. A change inside a partition needs the same
+stage opened with the partition's settings (``flow/lib/open.tcl``), which has
+not been run. The spares' outputs are open, so a taken spare whose output
+drives a port needs a buffer or pad at that port, as the sign-off command
+checks: B1 moved the input of the existing port buffer instead.
+
+11.4 B1
+-------
+
+B1 takes six spares at the top, five from cluster 38, 7 um or less from
+``b_error``, and the OA22 from cluster 35, nearest the address decode. The
+following table gives each.
+
+================  ===================  ===========================================
+Spare             Role                 Function
+================  ===================  ===========================================
+spare_38_flop0    ``b_fail``           Response bit 1, on ``b_error``'s clock net
+spare_35_oa220    refused              not CTRL, and no core reset
+spare_38_ao220    hold or load         next value when a write is acknowledged
+spare_38_nand20   reset                clears with the slave's reset
+spare_38_inv1     data                 D of the flop, true polarity
+spare_38_inv0     output               ``b_fail`` from the flop's QN, to the
+                                       port buffer and the hold input
+================  ===================  ===========================================
+
+The existing port buffer of ``axi_bresp[1]`` now takes ``b_fail``, so the
+port's own net keeps its wire. The new flop joins chain 21 between
+``u_axi_slave.r_error`` and ``u_axi_slave.ar_full``, on the same clock net,
+which makes that chain 290 flops long. Its clock net, ``clknet_leaf_3__02210_``,
+gains a sixth sink, and its latest arrival at SS rises by 1.8 ps
+(398.0 to 399.8 ps) and its earliest at FF by 0.7 ps. Eighteen nets changed:
+six new, ten joined or left by a pin, and the two tie nets of the clusters.
+The change lies in M1 to M5 and V1 to V4. M5 carries short jogs of four
+nets, which the detailed router took outside their M2 to M4 global routes.

@@ -23,7 +23,7 @@ SIGNOFF_OUT_spondee_scu ?= $(BUILD)/signoff/spondee_scu
 # Every check runs even when an earlier one fails, and the summary names each
 # failure. Each bad case must make its own check fail.
 OWN_CHECKS     := $(addprefix scan-sim-,$(CHECK_LEVELS)) four-state flat-timing targets
-OWN_CHECKS_BAD := scan-sim-bad four-state-bad flat-timing-bad targets-bad
+OWN_CHECKS_BAD := scan-sim-bad four-state-bad flat-timing-bad targets-bad spares-bad
 
 own-checks own-checks-bad:
 	@failed=""; \

@@ -10,7 +10,8 @@ back, and an AXI4-Lite port holds control, status and counters.
 The block is built in ASAP7 as three levels: the top `spondee_scu`, four `scu_bank` partitions with two
 `fakeregfile_128x64` SRAMs each, and one `scu_dist` partition. It is signed off at 870 MHz (SS, 0.63 V,
 100 C); a timing ECO raises it to 900 MHz, and a 1.0 GHz grade is made from the routed 900 MHz layouts in the
-same floorplan.
+same floorplan. Stepping B adds spare cells to the grade (B0) and then changes the AXI4-Lite write response in
+metal alone (B1).
 
 ![Routed top level](runs/images/spondee_scu.png)
 
@@ -35,7 +36,7 @@ estimates.
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock, base revision | 870 MHz at SS, every level | bank +59.0 ps, distribution +15.3 ps, top +121.7 ps; flat +58.9 ps | sign-off `slack`, all modes and corners; `make flat-timing` | met |
-| Hold | at FF, 8 ps uncertainty | bank +11.6 ps, distribution +11.4 ps, top +11.5 ps; flat across the hierarchy +11.3 ps | sign-off `slack`, `make flat-timing` | met |
+| Hold | at FF, 8 ps uncertainty | bank +11.6 ps, distribution +11.4 ps, top +11.5 ps; flat across the hierarchy +11.3 ps | sign-off `slack` on its own extraction, the same in every mode; `make flat-timing` | met |
 | Core clock, ECO revision | 900 MHz at SS by a timing ECO, every level | bank +38.2 ps, distribution +21.1 ps, top +99.6 ps; flat +34.2 ps; hold +11.6, +11.4, +11.5 ps, flat +11.3 ps | sign-off `slack` of the `_900` configurations; `make own-checks-eco` | met |
 | ECO changes | at most 4% of instances per level | bank 10 (0.03%), distribution 54 (0.20%), top 20 (0.17%); none moved or removed | ECO round logs, sign-off `frozen` | met |
 | SLVT share, ECO revision | at most 25% of cells across the block | 0.03% (54 of 157,661) | `make own-checks-eco` | met |
@@ -44,6 +45,10 @@ estimates.
 | Port budgets, 1.0 GHz grade | the same shares of the period: lanes and retires 400 ps, probes in 450 ps, responses 500 ps, watermark 550 ps, AXI4-Lite 1.0 ns | held at the top; the distribution's `elem_valid` re-split to 60% outside (`doc/integration.rst` section 5.1) | sign-off `slack` and port budgets | met |
 | SLVT share, 1.0 GHz grade | at most 25% of cells across the block | 0.61% (956 of 157,678) | `make own-checks-1000` | met |
 | Static IR drop, 1.0 GHz grade | at most 3% per rail, shared | bank 0.45%, distribution 0.13%, top 1.96% (share 2%); worst sum 2.41% (bank VSS) | sign-off `ir`, `make own-checks-1000` | met |
+| Spare cells, stepping B0 | 1% to 2% of each level's cells; every cell within 30 um of a cluster | bank 324 (1.10%, farthest cell 19.1 um), distribution 324 (1.18%, 17.7 um), top 492 (4.14%, 26.6 um); twelve spares and a tie cell a cluster; no cell of the grade moved | `make spares`, `own-checks-b0` on the B0 layouts of commit 984097b | bank and distribution met; top share open (`signoff/pending`) |
+| Timing, stepping B0 | 1.0 GHz at every level; a change over 1 ps from the grade named | bank +27.3/+10.8 ps, distribution +16.5/+7.6 ps, top +26.8/+11.5 ps; flat +22.3/+7.6 ps; the distribution's +1.76 ps is another reference register for its input budget (`runs/2026-12-21-stepping-b0.rst`) | sign-off `slack` of the `_b0` configurations, main build, commit 984097b | met |
+| Top drop, stepping B0 | the top's 2% share | 1.877% / 1.959% (VDD / VSS), as in the grade; worst sum 2.409% | sign-off `ir` of `spondee_scu_b0`; `own-checks-b0` | met |
+| Stepping B1, metal-only change | SLVERR on every read-only register in stepping B; only metal and via layers changed | every bench run passes in stepping B and the stuck response bit is caught; `frozen` keeps base layers, pins, outline, and M6 to M9 with V5 to V8; 6 spares, 18 nets; `equiv` and `rtl` proved against stepping B; top +26.7/+11.5 ps | sign-off of `spondee_scu_b1`, main build, commit 984097b (`runs/2026-12-21-stepping-b1.rst`) | met |
 | Power | no target; reported | bank 19.65, 20.11, 21.67 mW; distribution 4.37, 4.52, 5.03 mW; top with its partitions 85.42, 87.48, 94.52 mW (870 MHz, 900 MHz, 1.0 GHz; TT, workload, 3 mW added to each SRAM) | sign-off `power` of the recorded runs (`runs/signoff.csv`) | estimate |
 | Elements accepted | at least 3.95 a cycle, spread addresses | 4.00 | bench `workload` | met |
 | Retires | at least 3.95 a cycle | 4.00 | bench `workload` | met |
@@ -61,13 +66,49 @@ estimates.
 | Layers | partitions M1 to M6, top M1 to M7 | held | sign-off `routing` | met |
 | Slew, capacitance | Liberty's limits | clean at every level of the three revisions; worst top slew 311 ps (294 ps in the ECO revision, 216 ps in the grade, whose distribution outputs are held to 250 ps) against 320 ps | sign-off `electrical`; grade: `make grade-slews` | met |
 | Clock tree across the hierarchy | no target; handed to integration | insertion to registers at SS: top 371.3 ps, banks 357.6 to 376.4 ps, distribution 391.0 ps (FF: 217.9, 207.8 to 218.3, 232.4 ps); spread of the means 33.5 ps at SS, 24.6 ps at FF; the same tree in the three revisions, the grade's figures within 0.2 ps | top clock report of the finish stage and of the ECO and grade rounds (`doc/integration.rst` section 2.1) | reported |
-| Standalone hand-off constraints | same worst setup and hold slack as the source constraints, within 1 ps | 36 of 36 level, revision, mode and corner rows, every port too: within 0.001 ps in the base and the ECO revision, 0.006 ps in the grade | `make check-handoff-sdc` | met |
+| Standalone hand-off constraints | same worst setup and hold slack as the source constraints, within 1 ps | 52 of 52 level, revision, mode and corner rows of the five layouts within 0.001 ps, every FF hold equal to sign-off's, with corrected clock-gate views and sign-off's parasitics (main build, commit 984097b); release 1.1's 36 rows agreed to 0.006 ps but left the registers behind clock gates untimed in scan shift (below) | `make check-handoff-sdc` | met; release 1.1's shift files superseded |
 | Scan | every flop on a chain, 24 chains at the ports | 33,975 scan flops on 24 chains, each shifted end to end | `make scan-sim` | met |
 | No unknown control output after reset | four-state simulation | all ten control outputs known from edge 8 of reset | `make four-state` | met |
 | DRC, LVS | no class of error beyond a stock block's | 0 markers, LVS clean at every level | sign-off `drc`, `lvs` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | sign-off `coverage` | met |
 | Mutants | 26 of 30, and 14 of 20 in control | 27 of 30 at every level; bank 20, distribution 19 and top 20 of 20 in control | sign-off `mutants`, every revision | met |
 
+
+**Hold figures.** Every hold figure of this README is the sign-off command's, timed on its own extraction with
+via resistance and with every clock gate passing the clock. Release 1.1's standalone scan-shift constraints were
+written in a timer that stopped the rising clock edge at each clock gate that `test_mode` holds open, so their
+port budgets counted from the ungated registers alone: 6.1 ps early in the banks and 12.3 ps at the top. Timed
+with those files, a bank's element-lane inputs keep +6.5 ps of hold at FF in scan shift (+6.4 ps in the grade),
+and that lower figure binds where a chip uses them. The comparison's scan-shift rows of release 1.1 (bank +6.9
+ps, distribution +16.7 ps, top +14.5 ps) left out every register behind a clock gate and are no hold figures
+of the block. The constraint writer and the comparison now read corrected views and sign-off's parasitics, and
+a comparison row fails when a register clock pin misses an edge (`doc/integration.rst` sections 9.1 and 9.2).
+
+## Stepping B
+
+Stepping B answers an AXI4-Lite write to a read-only register with SLVERR, where stepping A answers OKAY
+(`doc/interface.rst` sections 1 and 10). It is made in two layouts on the routed 1.0 GHz grade. B0 adds spare
+clusters to every level in free sites, with no cell of the grade moved and the function unchanged, so B0 is
+still stepping A. B1 joins six of the top's spares in metal alone to give `axi_bresp` bit 1 a register of its
+own, so B0 and B1 share every base layer.
+
+**Both steppings in one RTL.** The define `SCU_STEPPING_B` selects stepping B in `rtl/top/scu_axi_slave.sv`,
+`rtl/top/scu_csr.sv` and `rtl/top/spondee_scu.sv`. Without it the source reads as stepping A did, so every
+stepping A netlist and every released layout is unchanged, which `make signoff` checks against release 1.1's
+hashes (`runs/release-1.1.sha256`). A define keeps one copy of each module, and each sign-off configuration's
+design file chooses the stepping for the RTL and the testbench alike: only `designs/spondee_scu_b1.json` sets it.
+The 870 MHz, 900 MHz and 1.0 GHz revisions and B0 are stepping A, and B1 is stepping B.
+
+**B0** (`make b0`, `flow/lib/spares.tcl`) places clusters of two NAND2, two NOR2, two inverters, a buffer, an
+AO22, an OA22, an XOR2 and two scan flops, inputs tied low, outputs open, flops off the chains, on a 9 x 3 grid
+in the bank, 3 x 9 in the distribution partition, and at the top at the fewest lattice points that bring every
+top cell within 30 um. `make spares` checks the clusters, their reach and their share. **B1** (`make b1`,
+`flow/lib/metal_eco.tcl` with the settings `flow/spondee_scu/b1_slverr.tcl`) connects six spares and the input
+of the existing port buffer, puts the new flop into chain 21 on `b_error`'s clock net, and routes only the 18
+changed nets. Its sign-off holds every cell and the fill in place (`base_layers`) and M6 to M9 and V5 to V8
+unchanged, so the change lies in M1 to M5 and V1 to V4. `doc/integration.rst` section 11 gives the spares of
+each level, those left after B1, the register map of both steppings and how to make the next metal change.
+The run records are `runs/2026-12-21-stepping-b0.rst` and `runs/2026-12-21-stepping-b1.rst`.
 
 ## Release 1.1
 
@@ -163,14 +204,14 @@ records are `runs/2026-12-21-grade-1000-*.rst`, and `runs/images/spondee_scu_100
 | `rtl/` | SystemVerilog RTL, one module per file: `common/` wrappers and package, `bank/`, `dist/`, `top/` |
 | `model/` | reference model (`ref/`), SRAM simulation model (`macro/`), Murphi protocol models (`murphi/`) |
 | `tb/` | self-checking top-level testbench and its runs |
-| `constraints/` | SDC of each level and mode (`func`, `shift`); the 900 MHz revision's in `eco/`, the 1.0 GHz grade's in `1000/` |
+| `constraints/` | SDC of each level and mode (`func`, `shift`); the 900 MHz revision's in `eco/`, the 1.0 GHz grade's in `1000/`, which stepping B also reads |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and views, per level and shared (`lib/`) |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks: floorplan and scan targets, scan shift and four-state simulation, flat timing, SLVT share and summed IR drop, and the CI script |
 | `signoff/` | sign-off configuration and limits of each level, and the list of open items (`pending`) |
-| `doc/` | specification, interface specification, integration notes and design review |
+| `doc/` | specification, interface specification, integration notes, spare cluster places and design review |
 | `runs/` | run table, run records and layout pictures |
-| `tests/` | test inputs written by the project (`cases/`) |
+| `tests/` | test inputs written by the project (`cases/`) and the planted faults of the sign-off configurations (`faults/`) |
 
 ## Building
 
@@ -182,11 +223,12 @@ ASAP7 platform from `$FLOW_HOME/platforms/asap7`. `make help` lists the targets.
 | `make ci` | what CI runs on every landing: sign-off function checks and mutants of every level, the partitions through placement with the floorplan check, equivalence of the placed bank, early constraint checks |
 | `make model` | both Murphi models (outside CI; needs the Debian package `rumur`) |
 | `make gds views gds-spondee_scu views-spondee_scu` | every level to GDS, and the LEF and Liberty views of every level |
-| `make signoff` | the three revisions from their sources to GDS, then the sign-off command with its release bars on every level of each, then the own checks of each revision (`RECORD=--record` writes `runs/signoff.csv`) |
+| `make signoff` | the three revisions and stepping B from their sources to GDS, a comparison of the released layouts with release 1.1's hashes, then the sign-off command with its release bars on all thirteen configurations, then the own checks of each revision (`RECORD=--record` writes `runs/signoff.csv`) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, source and standalone SDC of every level and revision in `build/handoff/` |
 | `make handoff-sdc`, `make check-handoff-sdc` | the standalone constraints of every level, revision, mode and corner, and their comparison with the source constraints (`build/handoff-sdc/compare.txt`) |
 | `make eco`, `make eco-spondee_scu` | the 900 MHz timing ECO rounds on the routed base layouts, with their GDS and views in `build/eco/` |
 | `make grade` | the 1.0 GHz grade's rounds on the routed 900 MHz layouts, with their GDS and views in `build/1000/`; `make grade-before`, `grade-after` and `grade-slews` give its timing by path class and the top's slowest transitions |
-| `make own-checks`, `make own-checks-eco`, `make own-checks-1000` | scan shift simulation of every chain, four-state simulation, flat timing across the hierarchy, SLVT share, floorplan utilization and summed IR drop, for the base, the ECO revision and the grade |
+| `make b0`, `make synth-b`, `make b1` | stepping B: spare cells on the grade's layouts (`build/b0/`), synthesis of stepping B's RTL, and the metal-only change on B0's top (`build/b1/`); `make spares` checks the spares and `make spare-table` writes `doc/spare_clusters.rst` |
+| `make own-checks`, `make own-checks-eco`, `make own-checks-1000`, `make own-checks-b0`, `make own-checks-b1` | scan shift simulation of every chain, four-state simulation, flat timing across the hierarchy, SLVT share, floorplan utilization and summed IR drop, for the base, the ECO revision, the grade and both layouts of stepping B (with the spare check in B0) |
 
 `build/` holds every result and is never committed.
