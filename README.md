@@ -67,11 +67,11 @@ estimates.
 | Slew, capacitance | Liberty's limits | clean at every level of the three revisions; worst top slew 311 ps (294 ps in the ECO revision, 216 ps in the grade, whose distribution outputs are held to 250 ps) against 320 ps | sign-off `electrical`; grade: `make grade-slews` | met |
 | Clock tree across the hierarchy | no target; handed to integration | insertion to registers at SS: top 371.3 ps, banks 357.6 to 376.4 ps, distribution 391.0 ps (FF: 217.9, 207.8 to 218.3, 232.4 ps); spread of the means 33.5 ps at SS, 24.6 ps at FF; the same tree in the three revisions, the grade's figures within 0.2 ps | top clock report of the finish stage and of the ECO and grade rounds (`doc/integration.rst` section 2.1) | reported |
 | Standalone hand-off constraints | same worst setup and hold slack as the source constraints, within 1 ps | 52 of 52 level, revision, mode and corner rows of the five layouts within 0.001 ps, every FF hold equal to sign-off's, with corrected clock-gate views and sign-off's parasitics (main build, commit 984097b); release 1.1's 36 rows agreed to 0.006 ps but left the registers behind clock gates untimed in scan shift (below) | `make check-handoff-sdc` | met; release 1.1's shift files superseded |
-| Scan | every flop on a chain, 24 chains at the ports | 33,975 scan flops on 24 chains, each shifted end to end | `make scan-sim` | met |
+| Scan | every flop on a chain, 24 chains at the ports | 33,975 scan flops on 24 chains, each shifted end to end; B1 33,976, the new register in chain 21; the 352 spare flops of B0 (351 after B1) on no chain, by name | `make scan-sim`; `own-checks-b0`, `own-checks-b1` | met |
 | No unknown control output after reset | four-state simulation | all ten control outputs known from edge 8 of reset | `make four-state` | met |
 | DRC, LVS | no class of error beyond a stock block's | 0 markers, LVS clean at every level | sign-off `drc`, `lvs` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | sign-off `coverage` | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30 at every level; bank 20, distribution 19 and top 20 of 20 in control | sign-off `mutants`, every revision | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30 at every level; bank 20, distribution 19 and top 20 of 20 in control; stepping B's draw 27 of 30 and 20 of 20 once the response ports are checked after an AXI reset (`runs/2026-12-21-stepping-b1.rst`) | sign-off `mutants`, every revision and B0; `--only mutants` of `spondee_scu_b1` | met |
 
 
 **Hold figures.** Every hold figure of this README is the sign-off command's, timed on its own extraction with
