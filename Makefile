@@ -24,8 +24,13 @@ help:
 	@echo "make eco-LEVEL      the ECO of one level (scu_bank, scu_dist or spondee_scu)"
 	@echo "make grade          1.0 GHz grade of every level: layout, GDS and views"
 	@echo "make grade-before   failing paths at 1.0 GHz by class on the 900 MHz layouts; grade-after on the grade's"
-	@echo "make signoff        the three revisions from a clean build to GDS, sign-off with release bars, own checks"
-	@echo "make own-checks     the project's own checks of the base; own-checks-eco and own-checks-1000 of the others"
+	@echo "make b0             stepping B0: spare cells on the 1.0 GHz layouts of every level, GDS and views"
+	@echo "make synth-b        synthesis of stepping B's top (SCU_STEPPING_B)"
+	@echo "make b1             stepping B1: the metal-only change on B0's top, GDS and views"
+	@echo "make spares         the spare check of B0; spare-table writes doc/spare_clusters.rst"
+	@echo "make signoff        every revision from a clean build to GDS, the released layouts against release 1.1,"
+	@echo "                    sign-off with release bars on thirteen configurations, own checks"
+	@echo "make own-checks     the project's own checks of the base; own-checks-eco, -1000, -b0 and -b1 of the others"
 	@echo "make ci             what CI runs on every landing"
 
 include tools/tools.mk
