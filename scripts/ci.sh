@@ -46,7 +46,7 @@ done
 # Stepping B's bench on stepping B's RTL
 step function-spondee_scu_b1 signoff run signoff/spondee_scu_b1.toml --only lock,design,bench -j 4 \
   --out $LOG/signoff-function-spondee_scu_b1
-grep -E "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)|^ +(fail|error)" $LOG/signoff-function-spondee_scu_b1.log \
+grep -E "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)|^ +(fail|error)" $LOG/function-spondee_scu_b1.log \
   | sed 's/^/        /'
 
 # ---------------------------------------------------------------- flow through placement
