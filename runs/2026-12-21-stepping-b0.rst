@@ -124,12 +124,17 @@ nothing, and their leakage is below the figures' last digit.
 Function
 ========
 
-The runs used the testbench of this release, whose stepping A checks every
-read-only register's OKAY. Every bench run passed on the RTL and on both
+The recorded runs used the testbench of commit 984097b, whose stepping A
+checks every read-only register's OKAY. Every bench run passed on the RTL and on both
 netlists from every start, coverage stayed at 100% of lines and branches, and
 the mutants were as in release 1.1: 27 of 30 at both partitions, with 20 of 20
 (bank) and 19 of 20 (distribution) in control logic. The survivors are those
 argued in ``2026-12-21-mutant-survivors.rst``.
+
+Runs with the release bars (``--release``) on the final testbench, in the
+main build at commit 798091e with their output in scratch folders, gave
+SIGNOFF PASS for ``scu_dist_b0`` and ``spondee_scu_b0``, with the recorded
+figures met.
 
 Not run here
 ============

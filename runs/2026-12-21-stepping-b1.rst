@@ -182,5 +182,10 @@ of 30 and 20 of 20, the lost reset failing ``reset_axi``:
 
 The three survivors (``|accept_match`` in the distribution's credit unit,
 bit 11 of ``head_target`` in its lane pop, and bank 3's data SRAM read
-enable) are those argued in ``2026-12-21-mutant-survivors.rst``. The full
-sign-off of B1 with this testbench is the release run's.
+enable) are those argued in ``2026-12-21-mutant-survivors.rst``.
+
+A run with the release bars (``--release``) on this testbench, in the main
+build at commit 798091e with its output in a scratch folder, then gave
+SIGNOFF PASS for ``spondee_scu_b1`` with every check run: 27 of 30 and 20 of
+20 mutants, the fault caught, and the recorded figures met. The release run
+of ``make signoff`` is recorded with the release.
