@@ -133,8 +133,8 @@ argued in ``2026-12-21-mutant-survivors.rst``.
 
 Runs with the release bars (``--release``) on the final testbench, in the
 main build at commit 798091e with their output in scratch folders, gave
-SIGNOFF PASS for ``scu_dist_b0`` and ``spondee_scu_b0``, with the recorded
-figures met.
+SIGNOFF PASS for ``scu_bank_b0``, ``scu_dist_b0`` and ``spondee_scu_b0``, with
+the recorded figures met.
 
 Not run here
 ============
