@@ -838,7 +838,11 @@ spare_38_inv0     output               ``b_fail`` from the flop's QN, to the
 The existing port buffer of ``axi_bresp[1]`` now takes ``b_fail``, so the
 port's own net keeps its wire. The new flop joins chain 21 between
 ``u_axi_slave.r_error`` and ``u_axi_slave.ar_full``, on the same clock net,
-which makes that chain 290 flops long. Its clock net, ``clknet_leaf_3__02210_``,
+which makes that chain 290 flops long. Like every scan flop of the kit, the
+new flop has only an inverted output, so chain 21 turns from inverted in B0 to
+true in B1, as the scan shift simulation of each netlist reads it
+(``make own-checks-b0`` and ``make own-checks-b1``); the chip's scan patterns
+for chain 21 change with B1. Its clock net, ``clknet_leaf_3__02210_``,
 gains a sixth sink, and its latest arrival at SS rises by 1.8 ps
 (398.0 to 399.8 ps) and its earliest at FF by 0.7 ps. Eighteen nets changed:
 six new, ten joined or left by a pin, and the two tie nets of the clusters.
