@@ -72,9 +72,22 @@ release 1.1, 1.0 GHz         8bf2105    scu_bank     sign-off     +27.1 ps    0 
 release 1.1, 1.0 GHz         8bf2105    scu_dist     sign-off     +14.8 ps    0          +7.6 ps   0        0 / 4,133     2026-12-21-release-1.1.rst
 release 1.1, 1.0 GHz         8bf2105    spondee_scu  sign-off     +26.8 ps    0          +11.5 ps  0        0 / 1,325     2026-12-21-release-1.1.rst
 stepping B0, spare cells     984097b    scu_bank     sign-off     +27.3 ps    0          +10.8 ps  0        0 / 4,672     2026-12-21-stepping-b0.rst
-stepping B0, spare cells     984097b    scu_dist     sign-off     +16.5 ps    0          +7.6 ps   0        0 / 4,176     2026-12-21-stepping-b0.rst
+stepping B0, spare cells     984097b    scu_dist     sign-off     +16.5 ps    0          +7.6 ps   0        0 / 4,175     2026-12-21-stepping-b0.rst
 stepping B0, spare cells     984097b    spondee_scu  sign-off     +26.8 ps    0          +11.5 ps  0        0 / 1,389     2026-12-21-stepping-b0.rst
 stepping B1, metal change    984097b    spondee_scu  sign-off     +26.7 ps    0          +11.5 ps  0        0 / 1,389     2026-12-21-stepping-b1.rst
+release 1.2, 870 MHz         3e9d43a    scu_bank     sign-off     +59.0 ps    0          +11.6 ps  0        0 / 4,629     2026-12-21-release-1.2.rst
+release 1.2, 870 MHz         3e9d43a    scu_dist     sign-off     +15.3 ps    0          +11.4 ps  0        0 / 4,132     2026-12-21-release-1.2.rst
+release 1.2, 870 MHz         3e9d43a    spondee_scu  sign-off     +121.7 ps   0          +11.5 ps  0        0 / 1,323     2026-12-21-release-1.2.rst
+release 1.2, 900 MHz         3e9d43a    scu_bank     sign-off     +38.2 ps    0          +11.6 ps  0        0 / 4,629     2026-12-21-release-1.2.rst
+release 1.2, 900 MHz         3e9d43a    scu_dist     sign-off     +21.1 ps    0          +11.4 ps  0        0 / 4,132     2026-12-21-release-1.2.rst
+release 1.2, 900 MHz         3e9d43a    spondee_scu  sign-off     +99.6 ps    0          +11.5 ps  0        0 / 1,324     2026-12-21-release-1.2.rst
+release 1.2, 1.0 GHz         3e9d43a    scu_bank     sign-off     +27.1 ps    0          +10.9 ps  0        0 / 4,629     2026-12-21-release-1.2.rst
+release 1.2, 1.0 GHz         3e9d43a    scu_dist     sign-off     +14.8 ps    0          +7.6 ps   0        0 / 4,133     2026-12-21-release-1.2.rst
+release 1.2, 1.0 GHz         3e9d43a    spondee_scu  sign-off     +26.8 ps    0          +11.5 ps  0        0 / 1,325     2026-12-21-release-1.2.rst
+release 1.2, B0              3e9d43a    scu_bank     sign-off     +27.3 ps    0          +10.8 ps  0        0 / 4,672     2026-12-21-release-1.2.rst
+release 1.2, B0              3e9d43a    scu_dist     sign-off     +16.5 ps    0          +7.6 ps   0        0 / 4,175     2026-12-21-release-1.2.rst
+release 1.2, B0              3e9d43a    spondee_scu  sign-off     +26.8 ps    0          +11.5 ps  0        0 / 1,389     2026-12-21-release-1.2.rst
+release 1.2, B1              3e9d43a    spondee_scu  sign-off     +26.7 ps    0          +11.5 ps  0        0 / 1,389     2026-12-21-release-1.2.rst
 ===========================  =========  ===========  ===========  ==========  =========  ========  =======  ============  ==========================================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of

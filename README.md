@@ -21,17 +21,19 @@ channel, and the M7 stripes kept free for the cluster's refill buses.
 
 ## Targets and results
 
-Every figure below was measured in the release 1.1 run (`runs/2026-12-21-release-1.1.rst`), unless its row
+Every figure below was measured in the release 1.2 run (`runs/2026-12-21-release-1.2.rst`), unless its row
 names another run. That run was `make signoff` and `make handoff check-handoff-sdc` in a fresh clone of commit
-8bf2105, with an empty build folder and an empty home folder. The RTL was frozen at commit 3f347bd, and the
-testbench and reference model are the locked ones, equal to those of commit 6aa3b35. The 870 MHz base layouts
-are those of the flow at commit 9054ad3 for the partitions and b471d6c for the top. The 900 MHz rows come from
-the ECO rounds of commits 7ab8c25 (partitions) and 201b18f (top), run on those layouts (records
-`runs/2026-12-21-eco-*.rst`), and the 1.0 GHz rows from the grade's rounds of commit 44fa3f3 on the 900 MHz
-layouts (records `runs/2026-12-21-grade-1000-*.rst`). The release run rebuilt every layout, bit for bit equal to
-the recorded ones. Timing is at 870 MHz unless a row says otherwise. Setup is the worst slack at SS and hold
-the worst at FF, with extracted parasitics and 5% OCV. SRAM timing and power rest on the kit's typical-only view, so those figures are
-estimates.
+3e9d43a, with an empty build folder and an empty home folder. Stepping A's RTL is that of the RTL freeze at
+commit 3f347bd; stepping B adds the define-selected logic of commit 14652f6. The 870 MHz base layouts are those
+of the flow at commit 9054ad3 for the partitions and b471d6c for the top. The 900 MHz rows come from the ECO
+rounds of commits 7ab8c25 (partitions) and 201b18f (top), run on those layouts (records
+`runs/2026-12-21-eco-*.rst`), the 1.0 GHz rows from the grade's rounds of commit 44fa3f3 on the 900 MHz layouts
+(records `runs/2026-12-21-grade-1000-*.rst`), and stepping B's rows from the spare and metal-change stages of
+commit 984097b on the grade's layouts (records `runs/2026-12-21-stepping-b0.rst` and `-b1.rst`). The release run
+rebuilt every layout: the 870 MHz, 900 MHz and 1.0 GHz layouts are bit for bit release 1.1's, and B0 and B1
+equal the recorded ones. Timing is at 870 MHz unless a row says otherwise. Setup is the worst slack at SS and
+hold the worst at FF, with extracted parasitics and 5% OCV. SRAM timing and power rest on the kit's typical-only
+view, so those figures are estimates.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -45,10 +47,10 @@ estimates.
 | Port budgets, 1.0 GHz grade | the same shares of the period: lanes and retires 400 ps, probes in 450 ps, responses 500 ps, watermark 550 ps, AXI4-Lite 1.0 ns | held at the top; the distribution's `elem_valid` re-split to 60% outside (`doc/integration.rst` section 5.1) | sign-off `slack` and port budgets | met |
 | SLVT share, 1.0 GHz grade | at most 25% of cells across the block | 0.61% (956 of 157,678) | `make own-checks-1000` | met |
 | Static IR drop, 1.0 GHz grade | at most 3% per rail, shared | bank 0.45%, distribution 0.13%, top 1.96% (share 2%); worst sum 2.41% (bank VSS) | sign-off `ir`, `make own-checks-1000` | met |
-| Spare cells, stepping B0 | 1% to 2% of each level's cells; every cell within 30 um of a cluster | bank 324 (1.10%, farthest cell 19.1 um), distribution 324 (1.18%, 17.7 um), top 492 (4.14%, 26.6 um); twelve spares and a tie cell a cluster; no cell of the grade moved | `make spares`, `own-checks-b0` on the B0 layouts of commit 984097b | bank and distribution met; top share open (`signoff/pending`) |
-| Timing, stepping B0 | 1.0 GHz at every level; a change over 1 ps from the grade named | bank +27.3/+10.8 ps, distribution +16.5/+7.6 ps, top +26.8/+11.5 ps; flat +22.3/+7.6 ps; the distribution's +1.76 ps is another reference register for its input budget (`runs/2026-12-21-stepping-b0.rst`) | sign-off `slack` of the `_b0` configurations, main build, commit 984097b | met |
+| Spare cells, stepping B0 | 1% to 2% of each level's cells; every cell within 30 um of a cluster | bank 324 (1.10%, farthest cell 19.1 um), distribution 324 (1.18%, 17.7 um), top 492 (4.14%, 26.6 um); twelve spares and a tie cell a cluster; no cell of the grade moved | `make spares` in `own-checks-b0` | bank and distribution met; top share open (`signoff/pending`) |
+| Timing, stepping B0 | 1.0 GHz at every level; a change over 1 ps from the grade named | bank +27.3/+10.8 ps, distribution +16.5/+7.6 ps, top +26.8/+11.5 ps; flat +22.3/+7.6 ps; the distribution's +1.76 ps is another reference register for its input budget (`runs/2026-12-21-stepping-b0.rst`) | sign-off `slack` of the `_b0` configurations; `own-checks-b0` | met |
 | Top drop, stepping B0 | the top's 2% share | 1.877% / 1.959% (VDD / VSS), as in the grade; worst sum 2.409% | sign-off `ir` of `spondee_scu_b0`; `own-checks-b0` | met |
-| Stepping B1, metal-only change | SLVERR on every read-only register in stepping B; only metal and via layers changed | every bench run passes in stepping B and the stuck response bit is caught; `frozen` keeps base layers, pins, outline, and M6 to M9 with V5 to V8; 6 spares, 18 nets; `equiv` and `rtl` proved against stepping B; top +26.7/+11.5 ps | sign-off of `spondee_scu_b1`, main build, commit 984097b (`runs/2026-12-21-stepping-b1.rst`) | met |
+| Stepping B1, metal-only change | SLVERR on every read-only register in stepping B; only metal and via layers changed | every bench run passes in stepping B and the stuck response bit is caught; `frozen` keeps base layers, pins, outline, and M6 to M9 with V5 to V8; 6 spares, 18 nets; `equiv` and `rtl` proved against stepping B; top +26.7/+11.5 ps; scan chain 21 takes the new flop and turns from inverted to true | sign-off of `spondee_scu_b1` with `--release`; `own-checks-b1` | met |
 | Power | no target; reported | bank 19.65, 20.11, 21.67 mW; distribution 4.37, 4.52, 5.03 mW; top with its partitions 85.42, 87.48, 94.52 mW (870 MHz, 900 MHz, 1.0 GHz; TT, workload, 3 mW added to each SRAM) | sign-off `power` of the recorded runs (`runs/signoff.csv`) | estimate |
 | Elements accepted | at least 3.95 a cycle, spread addresses | 4.00 | bench `workload` | met |
 | Retires | at least 3.95 a cycle | 4.00 | bench `workload` | met |
@@ -66,12 +68,12 @@ estimates.
 | Layers | partitions M1 to M6, top M1 to M7 | held | sign-off `routing` | met |
 | Slew, capacitance | Liberty's limits | clean at every level of the three revisions; worst top slew 311 ps (294 ps in the ECO revision, 216 ps in the grade, whose distribution outputs are held to 250 ps) against 320 ps | sign-off `electrical`; grade: `make grade-slews` | met |
 | Clock tree across the hierarchy | no target; handed to integration | insertion to registers at SS: top 371.3 ps, banks 357.6 to 376.4 ps, distribution 391.0 ps (FF: 217.9, 207.8 to 218.3, 232.4 ps); spread of the means 33.5 ps at SS, 24.6 ps at FF; the same tree in the three revisions, the grade's figures within 0.2 ps | top clock report of the finish stage and of the ECO and grade rounds (`doc/integration.rst` section 2.1) | reported |
-| Standalone hand-off constraints | same worst setup and hold slack as the source constraints, within 1 ps | 52 of 52 level, revision, mode and corner rows of the five layouts within 0.001 ps, every FF hold equal to sign-off's, with corrected clock-gate views and sign-off's parasitics (main build, commit 984097b); release 1.1's 36 rows agreed to 0.006 ps but left the registers behind clock gates untimed in scan shift (below) | `make check-handoff-sdc` | met; release 1.1's shift files superseded |
+| Standalone hand-off constraints | same worst setup and hold slack as the source constraints, within 1 ps | 52 of 52 level, revision, mode and corner rows of the five layouts within 0.001 ps, every FF hold equal to sign-off's, with corrected clock-gate views and sign-off's parasitics; release 1.1's 36 rows agreed to 0.006 ps but left the registers behind clock gates untimed in scan shift (below) | `make check-handoff-sdc` | met; release 1.1's shift files superseded |
 | Scan | every flop on a chain, 24 chains at the ports | 33,975 scan flops on 24 chains, each shifted end to end; B1 33,976, the new register in chain 21; the 352 spare flops of B0 (351 after B1) on no chain, by name | `make scan-sim`; `own-checks-b0`, `own-checks-b1` | met |
 | No unknown control output after reset | four-state simulation | all ten control outputs known from edge 8 of reset | `make four-state` | met |
 | DRC, LVS | no class of error beyond a stock block's | 0 markers, LVS clean at every level | sign-off `drc`, `lvs` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | sign-off `coverage` | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30 at every level; bank 20, distribution 19 and top 20 of 20 in control; stepping B's draw 27 of 30 and 20 of 20 once the response ports are checked after an AXI reset (`runs/2026-12-21-stepping-b1.rst`) | sign-off `mutants`, every revision and B0; `--only mutants` of `spondee_scu_b1` | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30 and 20 of 20 in control in every bank and top configuration, B1's stepping B draw included; distribution 27 and 19 in the base, 28 and 19 at 900 MHz, 28 and 20 in the grade and B0, where the command proved survivor 5 (and in the grade and B0 the control draw's survivor 97) equal within its 20 s proof limit and drew others (`runs/2026-12-21-release-1.2.rst`) | sign-off `mutants` of all thirteen configurations | met |
 
 
 **Hold figures.** Every hold figure of this README is the sign-off command's, timed on its own extraction with
@@ -110,9 +112,49 @@ unchanged, so the change lies in M1 to M5 and V1 to V4. `doc/integration.rst` se
 each level, those left after B1, the register map of both steppings and how to make the next metal change.
 The run records are `runs/2026-12-21-stepping-b0.rst` and `runs/2026-12-21-stepping-b1.rst`.
 
+## Release 1.2
+
+Release 1.2 is commit 3e9d43a, with its release run in `runs/2026-12-21-release-1.2.rst`, and the figures above
+are those of that run. Five layouts are **signed off**: stepping A's 870 MHz base, 900 MHz ECO revision and
+1.0 GHz grade, and stepping B's B0 (spare cells on the grade) and B1 (SLVERR for writes to read-only registers,
+made in metal alone on B0). In that run the sign-off command, with its release bars (`--release`), gave SIGNOFF
+PASS on all thirteen configurations: the nine of release 1.1, `scu_bank_b0`, `scu_dist_b0`, `spondee_scu_b0` and
+`spondee_scu_b1`. B1's `frozen` check found no change in the base layers (every cell and the fill), the pins,
+their order, the outline, or M6 to M9 and V5 to V8, so its change lies in the metal and via layers M1 to M5 and V1
+to V4; its `equiv` and `rtl` checks proved it equal to stepping B's synthesis and RTL, and its planted fault (the
+new response bit stuck at 0) failed the bench. The own checks of the five layouts passed. `make signoff` took 154
+minutes from an empty build folder; the nine layouts of stepping A are bit for bit release 1.1's, and B0 and B1
+equal the recorded ones. The hand-off of the five layouts then passed its comparison of standalone and source
+constraints in all 52 rows, within 0.001 ps. CI (`.ci/run`) passed on a fresh clone of commit 3e9d43a with an empty
+home folder: 12 steps, none failed, in 11 minutes. `signoff` is a tool that the project needs, and only its
+SIGNOFF PASS counts as signed off.
+
+Closed: everything closed in release 1.1; stepping B in the specification, interface, testbench and RTL, with
+each configuration's bench expecting its own stepping's answers; the spare clusters of every level with their
+check; the metal-only change with its record of spares, nets, mask layers, timing, clock leaf and scan chain;
+the hand-off of B0 and B1 with standalone constraints; and the finding on the bank's scan-shift hold, whose two
+figures are named above (Hold figures) and in `doc/integration.rst` sections 9.1 and 9.2.
+
+Open:
+- The top's spares come to 4.14% of its cells against the 1% to 2% bound, the one row of `signoff/pending`. The
+  top's cells lie in strips around the partitions, so bringing every one within 30 um of a cluster takes 41
+  clusters of twelve spares; the reach was kept over the share. The bank and the distribution partition meet
+  both (1.10% and 1.18%).
+- Up to three mutants of each level's draw of 30 survive, as in release 1.1, each argued in
+  `runs/2026-12-21-mutant-survivors.rst` and `runs/2026-12-21-testbench-rules.rst`; the bank's survivor 20 stays
+  listed as a weakness of the testbench. In the distribution partition the command's 20 s proof limit decides
+  whether survivors 5 and 97 count as survivors or as proved equal, so its counts read 27 or 28 of 30 and 19 or
+  20 of 20 by run; both were argued equivalent before.
+- Every SRAM figure rests on the kit's typical-only view and is an estimate (`doc/integration.rst` section 10).
+- The smallest margins are those of the grade, unchanged in B0 and B1: the top's own drop at 1.959% against its
+  2% share and the distribution partition's hold at FF at +7.6 ps.
+
+B1's new flop turns scan chain 21 from inverted to true, so a chip's patterns for that chain change with B1
+(`doc/integration.rst` section 11.4).
+
 ## Release 1.1
 
-Release 1.1 is commit 8bf2105, and the figures above are those of its release run. The three revisions are
+Release 1.1 is commit 8bf2105, with its release run in `runs/2026-12-21-release-1.1.rst`. The three revisions are
 **signed off**: the 870 MHz base, the 900 MHz ECO revision and the 1.0 GHz grade. In that run the sign-off
 command, with its release bars (`--release`), gave SIGNOFF PASS at every level of each revision (`scu_bank`,
 `scu_dist`, then `spondee_scu` on their views; `signoff/LEVEL_900.toml` and `signoff/LEVEL_1000.toml` each freeze
