@@ -40,6 +40,7 @@ include tools/tools.mk
 -include flow/spondee_scu.mk
 -include flow/grade.mk
 -include flow/stepping_b.mk
+-include flow/compact.mk
 -include flow/handoff_sdc.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk

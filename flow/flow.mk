@@ -50,101 +50,107 @@ flow-force:
 # A stage is redone when the content of its inputs changes. Each stage keeps
 # the checksums of its inputs in a .sum file, which is rewritten only when they
 # differ, so that a new date on an unchanged file starts nothing. A stage makes
-# its own database and DEF, or the files given as the fourth argument.
+# its own database and DEF, or the files given as the fourth argument. The
+# level's folder, its constraints' folder and the name of a derivative's
+# settings follow, for a derivative built from the same scripts.
 define flow_stage
-$(BUILD)/$(1)/$(2).sum: $(3) flow-force
+$(5)/$(2).sum: $(3) flow-force
 	@mkdir -p $$(@D)
 	@sha256sum $(3) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(or $(4),$(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def) &: $(BUILD)/$(1)/$(2).sum
+$(or $(4),$(5)/$(2).odb $(5)/$(2).def) &: $(5)/$(2).sum
 	@echo "$(1) $(2)"
 	@start=$$$$(date +%s); \
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/synth.v \
-	  SDC=constraints/$(1).sdc FUNC_SDC=constraints/$(1).func.sdc CORNERS="$(FLOW_CORNERS_$(2))" \
-	  $(PNR_RUN) $(FLOW_SCRIPT_$(2)) > $(BUILD)/$(1)/$(2).log 2>&1 \
-	  || { grep -h -B2 -A20 "^Error" $(BUILD)/$(1)/$(2).log | head -40; exit 1; }; \
-	grep -h "^$(1) $(2)" $(BUILD)/$(1)/$(2).log; \
+	LEVEL=$(1) BUILD_DIR=$(5) NETLIST=$(BUILD)/$(1)/synth/synth.v $(if $(7),VARIANT=$(7)) \
+	  SDC=$(6)/$(1).sdc FUNC_SDC=$(6)/$(1).func.sdc CORNERS="$(FLOW_CORNERS_$(2))" \
+	  $(PNR_RUN) $(FLOW_SCRIPT_$(2)) > $(5)/$(2).log 2>&1 \
+	  || { grep -h -B2 -A20 "^Error" $(5)/$(2).log | head -40; exit 1; }; \
+	grep -h "^$(1) $(2)" $(5)/$(2).log; \
 	echo "$(1) $(2): $$$$(( $$$$(date +%s) - start )) s"
 endef
 
 FLOW_SCRIPTS = flow/lib/open.tcl flow/lib/kit.tcl flow/lib/checks.tcl flow/lib/report.tcl \
                flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc constraints/$(1).func.sdc \
-               constraints/scu_common.sdc
+               constraints/scu_common.sdc $(if $(filter-out constraints,$(2)),$(2)/$(1).sdc $(2)/$(1).func.sdc $(wildcard $(2)/$(1)_ports.sdc)) \
+               $(if $(3),flow/$(1)/$(3).tcl flow/lib/spare_cluster.tcl flow/lib/spare_sites.py)
 
+# The stages, GDS, views and checks of a level: (1) the level, (2) its folder,
+# (3) its constraints' folder, (4) a derivative's settings and (5) the prefix
+# of its targets
 define flow_level
-$(call flow_stage,$(1),1_floorplan,$(call FLOW_SCRIPTS,$(1)) $(BUILD)/$(1)/synth/synth.v \
-  flow/lib/floorplan.tcl flow/lib/pins.tcl flow/lib/grid.tcl flow/lib/scan_swap.tcl flow/$(1)/floorplan.tcl)
-$(call flow_stage,$(1),2_global_place,$(call FLOW_SCRIPTS,$(1)) $(BUILD)/$(1)/1_floorplan.odb \
-  flow/lib/global_place.tcl)
-$(call flow_stage,$(1),3_scan_stitch,$(call FLOW_SCRIPTS,$(1)) $(BUILD)/$(1)/2_global_place.odb \
-  flow/lib/stitch.tcl flow/lib/scan_stitch.tcl)
-$(call flow_stage,$(1),4_place,$(call FLOW_SCRIPTS,$(1)) $(BUILD)/$(1)/3_scan_stitch.odb \
-  flow/lib/place.tcl)
-$(call flow_stage,$(1),5_cts,$(call FLOW_SCRIPTS,$(1)) $(BUILD)/$(1)/4_place.odb \
-  flow/lib/cts.tcl)
-$(call flow_stage,$(1),6_route,$(call FLOW_SCRIPTS,$(1)) $(BUILD)/$(1)/5_cts.odb \
-  flow/lib/route.tcl)
-$(call flow_stage,$(1),7_finish,$(call FLOW_SCRIPTS,$(1)) $(BUILD)/$(1)/6_route.odb \
-  flow/lib/finish.tcl,$(addprefix $(BUILD)/$(1)/final/$(1).,odb def v spef))
+$(call flow_stage,$(1),1_floorplan,$(call FLOW_SCRIPTS,$(1),$(3),$(4)) $(BUILD)/$(1)/synth/synth.v \
+  flow/lib/floorplan.tcl flow/lib/pins.tcl flow/lib/grid.tcl flow/lib/scan_swap.tcl flow/$(1)/floorplan.tcl,,$(2),$(3),$(4))
+$(call flow_stage,$(1),2_global_place,$(call FLOW_SCRIPTS,$(1),$(3),$(4)) $(2)/1_floorplan.odb \
+  flow/lib/global_place.tcl,,$(2),$(3),$(4))
+$(call flow_stage,$(1),3_scan_stitch,$(call FLOW_SCRIPTS,$(1),$(3),$(4)) $(2)/2_global_place.odb \
+  flow/lib/stitch.tcl flow/lib/scan_stitch.tcl,,$(2),$(3),$(4))
+$(call flow_stage,$(1),4_place,$(call FLOW_SCRIPTS,$(1),$(3),$(4)) $(2)/3_scan_stitch.odb \
+  flow/lib/place.tcl,,$(2),$(3),$(4))
+$(call flow_stage,$(1),5_cts,$(call FLOW_SCRIPTS,$(1),$(3),$(4)) $(2)/4_place.odb \
+  flow/lib/cts.tcl,,$(2),$(3),$(4))
+$(call flow_stage,$(1),6_route,$(call FLOW_SCRIPTS,$(1),$(3),$(4)) $(2)/5_cts.odb \
+  flow/lib/route.tcl,,$(2),$(3),$(4))
+$(call flow_stage,$(1),7_finish,$(call FLOW_SCRIPTS,$(1),$(3),$(4)) $(2)/6_route.odb \
+  flow/lib/finish.tcl,$(addprefix $(2)/final/$(1).,odb def v spef),$(2),$(3),$(4))
 
 # GDS of the final layout, the kit's cells merged in; the SRAM has no layout
 # of its own and stays an empty cell
-$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/lib/gds.py
+$(2)/final/$(1).gds: $(2)/final/$(1).def flow/lib/gds.py
 	@start=$$$$(date +%s); \
 	$(PYTHON_EXE) flow/lib/gds.py --def $$< --top $(1) --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	  --lef $(KIT_LEFS) $(foreach macro,$(FLOW_MACROS_$(1)),$(KIT_DIR)/lef/$(macro).lef) \
-	  --gds $(KIT_GDS) --allow-empty 'fake.*' --out $$@ > $(BUILD)/$(1)/gds.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }; \
-	tail -1 $(BUILD)/$(1)/gds.log; \
+	  --gds $(KIT_GDS) --allow-empty 'fake.*' --out $$@ > $(2)/gds.log 2>&1 \
+	  || { tail -20 $(2)/gds.log; exit 1; }; \
+	tail -1 $(2)/gds.log; \
 	echo "$(1) gds: $$$$(( $$$$(date +%s) - start )) s"
 
 # Hand-off views of the final layout: the abstract, and a timing view of each
 # corner written in a session of its own
-$(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) &: \
-    $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).spef flow/lib/views.tcl
-	@mkdir -p $(BUILD)/$(1)/views
+$(2)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib) &: \
+    $(2)/final/$(1).odb $(2)/final/$(1).spef flow/lib/views.tcl
+	@mkdir -p $(2)/views
 	@for corner in $(VIEW_CORNERS); do \
-	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/synth.v \
-	    SDC=constraints/$(1).sdc FUNC_SDC=constraints/$(1).func.sdc CORNERS=$$$$corner \
-	    $(PNR_RUN) flow/lib/views.tcl > $(BUILD)/$(1)/views/$$$$corner.log 2>&1 \
-	    || { grep -h -B2 -A20 "^Error" $(BUILD)/$(1)/views/$$$$corner.log | head -40; exit 1; }; \
-	  grep -h "^$(1) views" $(BUILD)/$(1)/views/$$$$corner.log; \
+	  LEVEL=$(1) BUILD_DIR=$(2) NETLIST=$(BUILD)/$(1)/synth/synth.v $(if $(4),VARIANT=$(4)) \
+	    SDC=$(3)/$(1).sdc FUNC_SDC=$(3)/$(1).func.sdc CORNERS=$$$$corner \
+	    $(PNR_RUN) flow/lib/views.tcl > $(2)/views/$$$$corner.log 2>&1 \
+	    || { grep -h -B2 -A20 "^Error" $(2)/views/$$$$corner.log | head -40; exit 1; }; \
+	  grep -h "^$(1) views" $(2)/views/$$$$corner.log; \
 	done
 
 # Abstract of the placed partition for the top's floorplan
-$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_SS.lib &: $(BUILD)/$(1)/4_place.odb flow/lib/abstract.tcl
+$(2)/abstract/$(1).lef $(2)/abstract/$(1)_SS.lib &: $(2)/4_place.odb flow/lib/abstract.tcl
 	@mkdir -p $$(@D)
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth/synth.v \
-	  SDC=constraints/$(1).sdc FUNC_SDC=constraints/$(1).func.sdc \
-	  $(PNR_RUN) flow/lib/abstract.tcl > $(BUILD)/$(1)/abstract.log 2>&1 \
-	  || { grep -h -B2 -A20 "^Error" $(BUILD)/$(1)/abstract.log | head -40; exit 1; }
+	LEVEL=$(1) BUILD_DIR=$(2) NETLIST=$(BUILD)/$(1)/synth/synth.v $(if $(4),VARIANT=$(4)) \
+	  SDC=$(3)/$(1).sdc FUNC_SDC=$(3)/$(1).func.sdc \
+	  $(PNR_RUN) flow/lib/abstract.tcl > $(2)/abstract.log 2>&1 \
+	  || { grep -h -B2 -A20 "^Error" $(2)/abstract.log | head -40; exit 1; }
 
-floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb $(BUILD)/$(1)/1_floorplan.png
-global-place-$(1): $(BUILD)/$(1)/2_global_place.odb
-stitch-$(1): $(BUILD)/$(1)/3_scan_stitch.odb
-place-$(1): $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/4_place.png
-abstract-$(1): $(BUILD)/$(1)/abstract/$(1).lef
-cts-$(1): $(BUILD)/$(1)/5_cts.odb
-route-$(1): $(BUILD)/$(1)/6_route.odb
-finish-$(1): $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).png
-gds-$(1): $(BUILD)/$(1)/final/$(1).gds
-views-$(1): $(BUILD)/$(1)/views/$(1).lef
+$(5)floorplan-$(1): $(2)/1_floorplan.odb $(2)/1_floorplan.png
+$(5)global-place-$(1): $(2)/2_global_place.odb
+$(5)stitch-$(1): $(2)/3_scan_stitch.odb
+$(5)place-$(1): $(2)/4_place.odb $(2)/4_place.png
+$(5)abstract-$(1): $(2)/abstract/$(1).lef
+$(5)cts-$(1): $(2)/5_cts.odb
+$(5)route-$(1): $(2)/6_route.odb
+$(5)finish-$(1): $(2)/final/$(1).odb $(2)/final/$(1).png
+$(5)gds-$(1): $(2)/final/$(1).gds
+$(5)views-$(1): $(2)/views/$(1).lef
 
 # Picture of a stage
-$(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.def flow/lib/picture.tcl
-	LEVEL=$(1) DEF=$$< IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD_RUN) flow/lib/picture.tcl > $(BUILD)/$(1)/$$*_picture.log 2>&1
+$(2)/%.png: $(2)/%.def flow/lib/picture.tcl
+	LEVEL=$(1) $(if $(4),VARIANT=$(4)) DEF=$$< IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_RUN) flow/lib/picture.tcl > $(2)/$$*_picture.log 2>&1
 
 # Floorplan and scan targets of the placed partition
-check-floorplan-$(1): $(BUILD)/$(1)/4_place.def
-	@LEVEL=$(1) DEF=$$< $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(BUILD)/$(1)/reports/check_floorplan.rpt 2>&1; \
-	status=$$$$?; grep -E "^(PASS|FAIL|OPEN|N/A|FLOORPLAN|Error)" $(BUILD)/$(1)/reports/check_floorplan.rpt; exit $$$$status
+$(5)check-floorplan-$(1): $(2)/4_place.def
+	@LEVEL=$(1) $(if $(4),VARIANT=$(4)) DEF=$$< $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(2)/reports/check_floorplan.rpt 2>&1; \
+	status=$$$$?; grep -E "^(PASS|FAIL|OPEN|N/A|FLOORPLAN|Error)" $(2)/reports/check_floorplan.rpt; exit $$$$status
 
-.PHONY: floorplan-$(1) global-place-$(1) stitch-$(1) place-$(1) check-floorplan-$(1) abstract-$(1) \
-        cts-$(1) route-$(1) finish-$(1) gds-$(1) views-$(1)
+.PHONY: $(5)floorplan-$(1) $(5)global-place-$(1) $(5)stitch-$(1) $(5)place-$(1) $(5)check-floorplan-$(1) $(5)abstract-$(1) \
+        $(5)cts-$(1) $(5)route-$(1) $(5)finish-$(1) $(5)gds-$(1) $(5)views-$(1)
 endef
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level),$(BUILD)/$(level),constraints,,)))
 
 # ---------------------------------------------------------------- bad layouts
 # Each case edits a placed DEF; the check must fail, and on the item it names

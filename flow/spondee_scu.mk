@@ -61,26 +61,30 @@ top-force:
 # ---------------------------------------------------------------- stages
 # As for the partitions, a stage is redone when the content of its inputs
 # changes, and its .sum file keeps their checksums. A stage makes its own
-# database and DEF, or the files that TOP_OUTPUTS names.
+# database and DEF, or the files that TOP_OUTPUTS names. The arguments are
+# (1) the stage, (2) the top's folder, (3) its netlist, (4) its constraints'
+# folder, (5) the partitions' folder, (6) a derivative's settings, (7) the
+# stage's inputs and (8) its outputs.
 define top_stage
-$(TOP_BUILD)/$(1).sum: $(TOP_SCRIPTS) $(TOP_INPUTS_$(1)) top-force
+$(2)/$(1).sum: $(7) top-force
 	@mkdir -p $$(@D)
-	@sha256sum $(TOP_SCRIPTS) $(TOP_INPUTS_$(1)) > $$@.new
+	@sha256sum $(7) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(or $(TOP_OUTPUTS_$(1)),$(TOP_BUILD)/$(1).odb $(TOP_BUILD)/$(1).def) &: $(TOP_BUILD)/$(1).sum
+$(or $(8),$(2)/$(1).odb $(2)/$(1).def) &: $(2)/$(1).sum
 	@echo "$(TOP_LEVEL) $(1)"
 	@start=$$$$(date +%s); \
-	LEVEL=$(TOP_LEVEL) BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_BUILD)/synth/synth.v \
-	  SDC=constraints/$(TOP_LEVEL).sdc FUNC_SDC=constraints/$(TOP_LEVEL).func.sdc \
-	  CORNERS="$(TOP_CORNERS_$(1))" PARTITION_BUILD=$(BUILD) \
-	  $(PNR_RUN) $(TOP_SCRIPT_$(1)) > $(TOP_BUILD)/$(1).log 2>&1 \
-	  || { grep -h -B2 -A20 "^Error" $(TOP_BUILD)/$(1).log | head -40; exit 1; }; \
-	grep -h "^$(TOP_LEVEL) $(1)" $(TOP_BUILD)/$(1).log; \
+	LEVEL=$(TOP_LEVEL) BUILD_DIR=$(2) NETLIST=$(3) $(if $(6),VARIANT=$(6)) \
+	  SDC=$(4)/$(TOP_LEVEL).sdc FUNC_SDC=$(4)/$(TOP_LEVEL).func.sdc \
+	  CORNERS="$(TOP_CORNERS_$(1))" PARTITION_BUILD=$(5) \
+	  $(PNR_RUN) $(TOP_SCRIPT_$(1)) > $(2)/$(1).log 2>&1 \
+	  || { grep -h -B2 -A20 "^Error" $(2)/$(1).log | head -40; exit 1; }; \
+	grep -h "^$(TOP_LEVEL) $(1)" $(2)/$(1).log; \
 	echo "$(TOP_LEVEL) $(1): $$$$(( $$$$(date +%s) - start )) s"
 endef
-$(foreach stage,1_floorplan 2_global_place 3_scan_stitch 4_place 5_cts 6_route 7_finish, \
-  $(eval $(call top_stage,$(stage))))
+TOP_STAGES := 1_floorplan 2_global_place 3_scan_stitch 4_place 5_cts 6_route 7_finish
+$(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage),$(TOP_BUILD),$(TOP_BUILD)/synth/synth.v,constraints,$(BUILD),,\
+  $(TOP_SCRIPTS) $(TOP_INPUTS_$(stage)),$(TOP_OUTPUTS_$(stage)))))
 
 floorplan-$(TOP_LEVEL): $(TOP_BUILD)/1_floorplan.odb $(TOP_BUILD)/1_floorplan.png
 global-place-$(TOP_LEVEL): $(TOP_BUILD)/2_global_place.odb

@@ -32,7 +32,7 @@ $(foreach level,$(B0_LEVELS) $(TOP_LEVEL),$(eval $(call spare_sites,$(level))))
 # Spares are placed on the routed 1.0 GHz layout of each level, and the stage
 # is redone when the content of its inputs changes. Layouts, GDS and views
 # stand in build/b0/LEVEL.
-B0_INPUTS = flow/lib/spares.tcl flow/lib/open.tcl flow/lib/kit.tcl flow/lib/checks.tcl flow/lib/report.tcl \
+B0_INPUTS = flow/lib/spares.tcl flow/lib/spare_cluster.tcl flow/lib/open.tcl flow/lib/kit.tcl flow/lib/checks.tcl flow/lib/report.tcl \
             flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(B0_BUILD)/$(1)/spare_sites.tcl \
             $(GRADE_SDC)/$(1).sdc $(GRADE_SDC)/$(1).func.sdc $(wildcard $(GRADE_SDC)/$(1)_ports.sdc) \
             constraints/$(1).sdc constraints/$(1).func.sdc constraints/scu_common.sdc \
@@ -90,7 +90,7 @@ B0_TOP_BUILD  := $(B0_BUILD)/$(TOP_LEVEL)
 B0_TOP_VIEWS  := $(foreach part,$(TOP_PARTS),$(B0_BUILD)/$(part)/views/$(part).lef \
                       $(foreach corner,$(TOP_VIEW_CORNERS),$(B0_BUILD)/$(part)/views/$(part)_$(corner).lib))
 B0_TOP_GDS    := $(foreach part,$(TOP_PARTS),$(B0_BUILD)/$(part)/final/$(part).gds)
-B0_TOP_INPUTS := $(filter-out $(TOP_VIEWS),$(TOP_SCRIPTS)) $(B0_TOP_VIEWS) flow/lib/spares.tcl flow/lib/top_clock_report.tcl \
+B0_TOP_INPUTS := $(filter-out $(TOP_VIEWS),$(TOP_SCRIPTS)) $(B0_TOP_VIEWS) flow/lib/spares.tcl flow/lib/spare_cluster.tcl flow/lib/top_clock_report.tcl \
                     $(B0_TOP_BUILD)/spare_sites.tcl $(addprefix $(GRADE_SDC)/$(TOP_LEVEL),.sdc .func.sdc .shift.sdc) \
                     constraints/$(TOP_LEVEL).shift.sdc \
                     $(GRADE_TOP_BUILD)/final/$(TOP_LEVEL).odb $(GRADE_TOP_BUILD)/final/$(TOP_LEVEL).spef

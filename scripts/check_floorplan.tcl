@@ -5,6 +5,11 @@
 set level $::env(LEVEL)
 set def   $::env(DEF)
 source flow/$level/setup.tcl
+
+# A derivative's settings stand beside the level's and override them
+if {[info exists ::env(VARIANT)]} {
+  source flow/$level/$::env(VARIANT).tcl
+}
 source flow/lib/pins.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -15,8 +20,13 @@ foreach flavor {R L SL} {
 foreach macro $macro_cells {
   read_lef $platform/lef/$macro.lef
 }
+# A derivative's top reads its partitions' final abstracts
 foreach partition $partition_cells {
-  read_lef build/$partition/abstract/$partition.lef
+  if {[info exists ::env(PARTITION_BUILD)]} {
+    read_lef $::env(PARTITION_BUILD)/$partition/views/$partition.lef
+  } else {
+    read_lef build/$partition/abstract/$partition.lef
+  }
 }
 read_def $def
 

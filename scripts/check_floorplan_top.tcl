@@ -6,13 +6,23 @@ set level $::env(LEVEL)
 set def   $::env(DEF)
 source flow/$level/setup.tcl
 
+# A derivative's settings stand beside the level's and override them
+if {[info exists ::env(VARIANT)]} {
+  source flow/$level/$::env(VARIANT).tcl
+}
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
+# A derivative's top reads its partitions' final abstracts
 foreach partition $partition_cells {
-  read_lef build/$partition/abstract/$partition.lef
+  if {[info exists ::env(PARTITION_BUILD)]} {
+    read_lef $::env(PARTITION_BUILD)/$partition/views/$partition.lef
+  } else {
+    read_lef build/$partition/abstract/$partition.lef
+  }
 }
 read_def $def
 

@@ -19,9 +19,37 @@ proc check_constraints {stage} {
   set out [open $build/reports/${stage}_check_setup.rpt w]
   puts $out $setup_log
   close $out
-  if {[regexp -nocase {warning|error} $setup_log]} {
+  if {[regexp -nocase {warning|error} [without_spare_flops $setup_log]]} {
     error "check_setup is not clean:\n$setup_log"
   }
+}
+
+# Spare flops keep their clock pin tied low until a metal change uses them,
+# so check_setup lists them as unclocked. Their pins are taken out of its
+# report, and a finding left with no pin goes with them.
+proc without_spare_flops {setup_log} {
+  set kept {}
+  set finding {}
+  set pins 0
+  set spare_pins 0
+  foreach line [concat [split $setup_log \n] [list ""]] {
+    if {[regexp {^\s+spare_\d+_\w+/\w+$} $line]} {
+      incr spare_pins
+      continue
+    }
+    if {[regexp {^\s+\S} $line]} {
+      lappend finding $line
+      incr pins
+      continue
+    }
+    if {$pins > 0 || $spare_pins == 0} {
+      lappend kept {*}$finding
+    }
+    set finding [list $line]
+    set pins 0
+    set spare_pins 0
+  }
+  return [string trim [join $kept \n]]
 }
 
 # ---------------------------------------------------------------- macros

@@ -21,14 +21,20 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # ---------------------------------------------------------------- SRAMs
-# Their supply pins run across on M4; M5 straps at a finer pitch cross them.
+# Their supply pins run along their length on M4. Upright, M5 straps at a
+# finer pitch cross them; turned, the core's M6 straps cross them and join
+# them through stacked vias.
 # The grid stops 1 um from a macro, inside its 2 um halo, so that the rails of
 # the rows beside it still meet a strap.
 if {[llength $macro_cells] > 0} {
   define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo 1.0
-  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-  add_pdn_connect -grid sram -layers {M4 M5}
-  add_pdn_connect -grid sram -layers {M5 M6}
+  if {$sram_strap_layer eq "M5"} {
+    add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+    add_pdn_connect -grid sram -layers {M4 M5}
+    add_pdn_connect -grid sram -layers {M5 M6}
+  } else {
+    add_pdn_connect -grid sram -layers {M4 M6}
+  }
 }
 
 pdngen

@@ -10,6 +10,11 @@ set func_sdc $::env(FUNC_SDC)
 file mkdir $build/reports
 
 source flow/$level/setup.tcl
+
+# A derivative's settings stand beside the level's and override them
+if {[info exists ::env(VARIANT)]} {
+  source flow/$level/$::env(VARIANT).tcl
+}
 source flow/lib/kit.tcl
 source flow/lib/checks.tcl
 source flow/lib/report.tcl

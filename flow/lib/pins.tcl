@@ -71,11 +71,22 @@ proc place_pin_row {edge layer from to pins} {
 }
 
 # Clock, reset and test pins in the middle of the south edge, and the ends of
-# each scan chain in its own share of that edge, where the chain is stitched
-proc place_clock_and_scan_pins {layer chains} {
+# each scan chain in its own share of that edge, where the chain is stitched.
+# Gathered at the west end, they sit together where the top's channel meets
+# the partition, so that the top's nets to them stay out of the channels
+# between partitions.
+proc place_clock_and_scan_pins {layer chains {place middle}} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set width [expr {[[$block getDieArea] dx] / double($micron)}]
+  if {$place eq "west"} {
+    set pins [list rst_n test_mode clk scan_en]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      lappend pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    place_pin_row south $layer 1.0 [expr {1.0 + 0.48 * ([llength $pins] - 1)}] $pins
+    return
+  }
   set middle [expr {$width / 2.0}]
   place_pin_row south $layer [expr {$middle - 3.0}] [expr {$middle + 3.0}] \
     [list rst_n test_mode clk scan_en]

@@ -16,6 +16,12 @@ detailed_placement
 improve_placement
 global_connect
 
+# ---------------------------------------------------------------- spare cells
+if {$spare_plan ne ""} {
+  source flow/lib/spare_cluster.tcl
+  place_spare_clusters $spare_plan
+}
+
 # ---------------------------------------------------------------- checks
 check_placement -verbose -report_file_name $build/reports/4_place_placement.rpt
 check_macros

@@ -38,6 +38,24 @@ def read_def(path):
     return rows, cells
 
 
+# Signal pins of the die, where port buffers will stand
+def read_pins(path):
+    with open(path) as source:
+        text = source.read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    section = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS", text, re.M | re.S)
+    pins = []
+    for statement in section.group(2).split(";"):
+        if "USE SIGNAL" not in statement:
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+        if place is not None:
+            pins.append((int(place.group(1)) / units, int(place.group(2)) / units))
+    if not pins:
+        sys.exit(f"{path}: no placed signal pins")
+    return pins
+
+
 # The nearest point on a row, so that a site never lies over a macro or a
 # partition, whose rows are cut away
 def snap(rows, x, y, height):
@@ -103,11 +121,15 @@ def main():
     parser.add_argument("--grid", help="COLUMNSxROWS")
     parser.add_argument("--cover", type=float, help="lattice pitch in um")
     parser.add_argument("--reach", type=float, default=26.0)
+    parser.add_argument("--ports", action="store_true",
+                        help="cover the die's signal pins too, for buffers added at them later")
     parser.add_argument("--row-height", type=float, default=0.27)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     rows, cells = read_def(args.def_file)
+    if args.ports:
+        cells += read_pins(args.def_file)
     if args.grid:
         columns, lines = (int(value) for value in args.grid.split("x"))
         sites = grid_sites(rows, columns, lines, args.row_height)

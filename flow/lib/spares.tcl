@@ -23,21 +23,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
 
-# ---------------------------------------------------------------- cluster
-# Kind, cell and count. The library's scan flop has no reset pin, and every
-# register of the design takes its reset through the logic ahead of D, so
-# a spare flop is reset the same way, through a spare NAND2 or NOR2.
-set spare_cluster {
-  nand2 NAND2xp5_ASAP7_75t_R 2
-  nor2  NOR2xp33_ASAP7_75t_R 2
-  inv   INVx1_ASAP7_75t_R    2
-  buf   BUFx2_ASAP7_75t_R    1
-  ao22  AO22x1_ASAP7_75t_R   1
-  oa22  OA22x2_ASAP7_75t_R   1
-  xor2  XOR2xp5_ASAP7_75t_R  1
-  flop  SDFHx1_ASAP7_75t_R   2
-}
-set spare_tie TIELOx1_ASAP7_75t_R
+source flow/lib/spare_cluster.tcl
 
 proc physical {inst} {
   expr {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}}
@@ -74,53 +60,9 @@ remove_fillers
 global_route -start_incremental
 
 # ---------------------------------------------------------------- clusters
-# The cells of a cluster start side by side on the row of its site, and the
-# legalizer takes them to the nearest free sites. Every input is tied low
-# through the cluster's own tie cell, and the outputs stay open.
 set spares {}
 set spare_nets {}
-set cluster 0
-foreach site $spare_sites {
-  lassign $site site_x site_y
-  set name [format "spare_%02d" $cluster]
-  set tie_net [odb::dbNet_create $block ${name}_low]
-  $tie_net setSigType SIGNAL
-  lappend spare_nets $tie_net
-
-  set cells [list tie $spare_tie 1]
-  lappend cells {*}$spare_cluster
-  set x [expr {round(($site_x - 3.0) * $micron)}]
-  set y [expr {round($site_y * $micron)}]
-  foreach {kind master_name count} $cells {
-    set master [$db findMaster $master_name]
-    if {$master eq "NULL"} {
-      error "no cell $master_name"
-    }
-    for {set index 0} {$index < $count} {incr index} {
-      set instance_name ${name}_$kind$index
-      set inst [odb::dbInst_create $block $master $instance_name]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      incr x [$master getWidth]
-      foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] in {POWER GROUND}} {
-          continue
-        }
-        if {$kind eq "tie"} {
-          if {[$mterm getIoType] eq "OUTPUT"} {
-            $iterm connect $tie_net
-          }
-        } elseif {[$mterm getIoType] eq "INPUT"} {
-          $iterm connect $tie_net
-        }
-      }
-      lappend spares $inst
-    }
-  }
-  incr cluster
-}
-puts "$level spares: $cluster clusters, [llength $spares] cells"
+insert_spare_clusters $spare_sites spares spare_nets
 
 # ---------------------------------------------------------------- legalization
 # Every cell of the routed layout is locked, so that only the spares move
@@ -148,14 +90,7 @@ if {$moved > 0} {
   error "$moved cells of the routed layout moved"
 }
 
-# Fixed, and held from every later repair
-foreach inst $spares {
-  $inst setPlacementStatus FIRM
-  $inst setDoNotTouch 1
-}
-foreach net $spare_nets {
-  $net setDoNotTouch 1
-}
+hold_spares $spares $spare_nets
 
 # ---------------------------------------------------------------- routing
 # Only the tie nets are new. The router keeps the other wires, but reroutes a

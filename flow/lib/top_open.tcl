@@ -11,6 +11,11 @@ file mkdir $build/reports
 
 source flow/$level/setup.tcl
 
+# A derivative's settings stand beside the level's and override them
+if {[info exists ::env(VARIANT)]} {
+  source flow/$level/$::env(VARIANT).tcl
+}
+
 # ---------------------------------------------------------------- kit
 # The shared kit setup reads the partitions' placed abstracts. The top reads
 # their final views instead, written from the routed partitions, so the kit is

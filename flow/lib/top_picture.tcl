@@ -5,6 +5,11 @@
 set level $::env(LEVEL)
 source flow/$level/setup.tcl
 
+# A derivative's settings stand beside the level's and override them
+if {[info exists ::env(VARIANT)]} {
+  source flow/$level/$::env(VARIANT).tcl
+}
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {

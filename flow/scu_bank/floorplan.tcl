@@ -7,13 +7,18 @@ set micron [$block getDbUnitsPerMicron]
 set core   [$block getCoreArea]
 
 # ---------------------------------------------------------------- SRAMs
-# The tag SRAM stands west of the data SRAM, about two thirds of the way east.
-# Both keep R0, so that their pins face west to the entry logic. The channel
-# between them carries the data SRAM's wires and is too narrow for tapped rows.
-set sram_channel  10.0
+# In a row, the tag SRAM stands west of the data SRAM, about two thirds of the
+# way east. Both keep R0, so that their pins face west to the entry logic. The
+# channel between them carries the data SRAM's wires and is too narrow for
+# tapped rows.
+#
+# Turned, the tag SRAM lies along the north edge with its pins facing south
+# (R90) and the data SRAM along the south edge facing north (R270), so that
+# each pin face opens on to the full band of rows between them.
+set sram_channel  $sram_channel_width
 set sram_grid_x   0.432
 set sram_grid_y   2.16
-set sram_centre   [expr {$die_width * 2.0 / 3.0}]
+set sram_centre   [expr {$die_width * $sram_centre_share}]
 
 set srams {}
 foreach pattern {*tag* *data*} {
@@ -29,13 +34,28 @@ if {[llength $srams] != 2} {
 
 set sram_width  [expr {[[[lindex $srams 0] getMaster] getWidth] / double($micron)}]
 set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($micron)}]
-set sram_x [expr {$sram_centre - $sram_width - $sram_channel / 2.0}]
-set sram_x [expr {round($sram_x / $sram_grid_x) * $sram_grid_x}]
-set sram_y [expr {round(($die_height - $sram_height) / 2.0 / $sram_grid_y) * $sram_grid_y}]
-foreach inst $srams {
-  place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation R0 -exact
-  set sram_x [expr {$sram_x + $sram_width + $sram_channel}]
-  set sram_x [expr {ceil($sram_x / $sram_grid_x - 1e-6) * $sram_grid_x}]
+switch $sram_arrangement {
+  row {
+    set sram_x [expr {$sram_centre - $sram_width - $sram_channel / 2.0}]
+    set sram_x [expr {round($sram_x / $sram_grid_x) * $sram_grid_x}]
+    set sram_y [expr {round(($die_height - $sram_height) / 2.0 / $sram_grid_y) * $sram_grid_y}]
+    foreach inst $srams {
+      place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation R0 -exact
+      set sram_x [expr {$sram_x + $sram_width + $sram_channel}]
+      set sram_x [expr {ceil($sram_x / $sram_grid_x - 1e-6) * $sram_grid_x}]
+    }
+  }
+  turned {
+    set sram_x [expr {round(($sram_centre - $sram_height / 2.0) / $sram_grid_x) * $sram_grid_x}]
+    set north_y [expr {$die_height - $core_margin - $sram_width}]
+    set north_y [expr {floor($north_y / $sram_grid_y + 1e-6) * $sram_grid_y}]
+    set south_y [expr {ceil($core_margin / $sram_grid_y - 1e-6) * $sram_grid_y}]
+    place_macro -macro_name [[lindex $srams 0] getName] -location [list $sram_x $north_y] -orientation R90 -exact
+    place_macro -macro_name [[lindex $srams 1] getName] -location [list $sram_x $south_y] -orientation R270 -exact
+  }
+  default {
+    error "unknown SRAM arrangement $sram_arrangement"
+  }
 }
 
 # ---------------------------------------------------------------- pins
@@ -56,7 +76,7 @@ set retire_pins [concat [port_bits ret_valid] [port_bits ret_ready] \
 place_pin_row east M4 [expr {$die_height - 8.0}] 8.0 $retire_pins
 
 # South edge: clock, reset, test and scan
-place_clock_and_scan_pins M5 $scan_chains
+place_clock_and_scan_pins M5 $scan_chains $clock_pin_place
 
 # ---------------------------------------------------------------- retire region
 # The retire unit is fenced against the east edge, beside its port and east of

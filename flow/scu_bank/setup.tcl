@@ -11,8 +11,13 @@ set core_margin           0.54
 set target_utilization    48.0
 set macro_cells           {fakeregfile_128x64}
 set macro_halo            2.0
+set sram_strap_layer      M5
 set partition_cells       {}
 set retire_unit           {u_retire*}
+set sram_arrangement      row
+set sram_centre_share     [expr {2.0 / 3.0}]
+set sram_channel_width    10.0
+set clock_pin_place       middle
 
 # ---------------------------------------------------------------- routing
 set min_routing_layer     M2
@@ -28,6 +33,7 @@ set sync_first_stages     {*u_sync*stage1*}
 # ---------------------------------------------------------------- placement
 set place_density         0.62
 set setup_margin          40
+set spare_plan            {}
 
 # ---------------------------------------------------------------- checks
 # Edge of each port group, first match winning, and the side of the SRAMs that

@@ -38,4 +38,4 @@ for {set k 0} {$k < 4} {incr k} {
 }
 
 # ---------------------------------------------------------------- south edge
-place_clock_and_scan_pins M5 $scan_chains
+place_clock_and_scan_pins M5 $scan_chains $clock_pin_place

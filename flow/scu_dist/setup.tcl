@@ -11,7 +11,9 @@ set core_margin           0.54
 set target_utilization    50.0
 set macro_cells           {}
 set macro_halo            2.0
+set sram_strap_layer      M5
 set partition_cells       {}
+set clock_pin_place       middle
 
 # ---------------------------------------------------------------- routing
 set min_routing_layer     M2
@@ -27,6 +29,7 @@ set sync_first_stages     {*u_sync*stage1*}
 # ---------------------------------------------------------------- placement
 set place_density         0.70
 set setup_margin          40
+set spare_plan            {}
 
 # ---------------------------------------------------------------- checks
 # Edge of each port group, first match winning

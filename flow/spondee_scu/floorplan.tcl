@@ -151,6 +151,26 @@ foreach box [list \
   $blockage setSoft
 }
 
+# The banks' clock, reset and scan pins can stand at the west end of their
+# south edges, next to the channel between the partitions. The channels
+# between banks and the strips north and south of the bank column then carry
+# no net that needs a top cell. Each bank's halo then reaches across half of
+# each channel beside it, and to the core's edge at the ends of the column, so
+# that the rows there are cut and every top cell, later buffers too, stays
+# where its spare clusters can reach it.
+if {$bank_keep_out} {
+  set halo [expr {round($macro_halo * $micron)}]
+  set last [expr {[llength $banks] - 1}]
+  set index 0
+  foreach bank $banks {
+    set box [$bank getBBox]
+    set north [expr {$index == 0 ? [$core yMax] - [$box yMax] : round($bank_channel / 2.0 * $micron)}]
+    set south [expr {$index == $last ? [$box yMin] - [$core yMin] : round($bank_channel / 2.0 * $micron)}]
+    odb::dbBox_create $bank $halo $south $halo $north
+    incr index
+  }
+}
+
 # ---------------------------------------------------------------- M7 reservation
 # Routing obstructions over the full die height, centred on the die, each
 # edge half a track from the nearest M7 track so that a stripe covers whole

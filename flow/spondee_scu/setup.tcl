@@ -18,6 +18,7 @@ set edge_inset           4.0
 set bank_channel         6.0
 set dist_channel         10.0
 set partition_grid       0.048
+set bank_keep_out        0
 
 # ---------------------------------------------------------------- regions
 # Instance patterns of the top's own logic by place; each ring stop goes
@@ -26,6 +27,7 @@ set partition_grid       0.048
 set north_units          {u_axi_slave.* u_csr.* u_ring_entry.* u_ring_exit.*}
 set south_units          {u_clock_divider.* u_core_reset_sync.* u_axi_reset_sync.*}
 set ring_stop_units      {u_ring0.* u_ring1.* u_ring2.* u_ring3.*}
+set hold_ring_stops      0
 
 # ---------------------------------------------------------------- routing
 set min_routing_layer    M2
@@ -49,6 +51,7 @@ set sync_first_stages    {*u_sync*stage1*}
 # ---------------------------------------------------------------- placement
 set place_density        0.60
 set setup_margin         40
+set spare_plan           {}
 
 # ---------------------------------------------------------------- constraint checks
 # Objects that check_setup reports by design, each with its reason

@@ -1,0 +1,8 @@
+# ============================================================================
+# spondee_scu.sdc : compact top level at 900 MHz, scan left free
+# ============================================================================
+
+# ---------------------------------------------------------------- core clock (ps)
+set core_period 1111.1
+
+source [file join [file dirname [info script]] .. spondee_scu.sdc]
