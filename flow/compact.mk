@@ -171,3 +171,22 @@ compact-trials: $(foreach trial,$(COMPACT_TRIALS),compact-trial-$(trial)-place-s
 	done
 
 .PHONY: compact-trials
+
+# ---------------------------------------------------------------- pictures
+# Small pictures of the derivative's final layouts for the run records
+COMPACT_PICTURES := $(foreach level,$(FLOW_LEVELS) $(TOP_LEVEL),runs/images/compact_$(level).png)
+
+compact-pictures: $(COMPACT_PICTURES)
+
+define compact_picture
+runs/images/compact_$(1).png: $(COMPACT_ECO)/$(1)/final/$(1).def flow/lib/picture.tcl
+	LEVEL=$(1) VARIANT=compact DEF=$$< IMAGE=$$@ IMAGE_PIXELS=480 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_RUN) flow/lib/picture.tcl > $(COMPACT_ECO)/$(1)/picture.log 2>&1
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call compact_picture,$(level))))
+
+runs/images/compact_$(TOP_LEVEL).png: $(COMPACT_TOP_ECO)/final/$(TOP_LEVEL).def flow/lib/top_picture.tcl $(COMPACT_TOP_VIEWS)
+	LEVEL=$(TOP_LEVEL) VARIANT=compact DEF=$< IMAGE=$@ IMAGE_PIXELS=480 PARTITION_BUILD=$(COMPACT_ECO) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/lib/top_picture.tcl > $(COMPACT_TOP_ECO)/picture.log 2>&1
+
+.PHONY: compact-pictures

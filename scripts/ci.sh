@@ -55,6 +55,10 @@ step equiv-scu_bank make equiv-layout-scu_bank THREADS=$THREADS
 step check-floorplan make check-floorplan THREADS=$THREADS
 step check-floorplan-bad make check-floorplan-bad THREADS=$THREADS
 
+# The compact derivative's partitions, placed with its own settings
+step compact-place make compact-place THREADS=$THREADS
+step compact-check-floorplan make compact-check-floorplan-scu_bank compact-check-floorplan-scu_dist THREADS=$THREADS
+
 # ---------------------------------------------------------------- constraints before routing
 step early-scu_bank signoff run signoff/scu_bank.toml --early build/scu_bank/4_place.def --out $LOG/early-scu_bank
 step early-scu_dist signoff run signoff/scu_dist.toml --early build/scu_dist/4_place.def --out $LOG/early-scu_dist

@@ -23,11 +23,15 @@ foreach partition $partition_cells {
 }
 read_def $::env(DEF)
 
-# Cells and signal layers only, 800 pixels along the longer side; the supply
-# straps would hide the cells
+# Cells and signal layers only, 800 pixels along the longer side unless
+# IMAGE_PIXELS says otherwise; the supply straps would hide the cells
+set pixels 800.0
+if {[info exists ::env(IMAGE_PIXELS)]} {
+  set pixels $::env(IMAGE_PIXELS)
+}
 set die [[ord::get_db_block] getDieArea]
 set longer [expr {max([$die dx], [$die dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-save_image -resolution [expr {$longer / 800.0}] \
+save_image -resolution [expr {$longer / double($pixels)}] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/M5 false} \

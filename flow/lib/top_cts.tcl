@@ -42,6 +42,9 @@ foreach bterm [$block getBTerms] {
   }
   set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
   if {[llength $cells] == 1 && [regexp {^(BUF|INV|HB)} [lindex $cells 0]]} {
+    if {$hold_port_buffers} {
+      set_dont_touch [get_cells [[[lindex [$net getITerms] 0] getInst] getName]]
+    }
     continue
   }
   set box [$bterm getBBox]

@@ -21,11 +21,18 @@ foreach partition $partition_cells {
 read_def $::env(DEF)
 
 # The viewer leaves out cells under a pixel high, so a pixel is a little less
-# than a row at the top's size. Supply nets and the M5 and M6 straps are
-# hidden; the reserved M7 stripes stay in view.
+# than a row at the top's size; IMAGE_PIXELS sets the longer side instead, for
+# a small picture. Supply nets and the M5 and M6 straps are hidden, and the
+# reserved M7 stripes stay in view.
 set row_height [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight] \
   / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-save_image -resolution [expr {0.9 * $row_height}] \
+set resolution [expr {0.9 * $row_height}]
+if {[info exists ::env(IMAGE_PIXELS)]} {
+  set die [[ord::get_db_block] getDieArea]
+  set resolution [expr {max([$die dx], [$die dy]) / double([[ord::get_db_block] getDbUnitsPerMicron]) \
+    / $::env(IMAGE_PIXELS)}]
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/M5 false} \

@@ -15,6 +15,12 @@ set bank_keep_out        1
 # stop, past the end of its bank, so the stops' flops are held meanwhile.
 set hold_ring_stops      1
 
+# ---------------------------------------------------------------- clock tree
+# A port that already drives a single buffer keeps it as its port buffer.
+# Setup repair took that buffer off axi_clk_en, which left the port straight
+# on the AXI clock gate, so such buffers are held from repair as well.
+set hold_port_buffers    1
+
 # ---------------------------------------------------------------- spares
 # A spare flop keeps its clock pin tied low until a metal change uses it
 # The fewest points of a 5 um lattice on the rows that bring every cell

@@ -28,6 +28,7 @@ set north_units          {u_axi_slave.* u_csr.* u_ring_entry.* u_ring_exit.*}
 set south_units          {u_clock_divider.* u_core_reset_sync.* u_axi_reset_sync.*}
 set ring_stop_units      {u_ring0.* u_ring1.* u_ring2.* u_ring3.*}
 set hold_ring_stops      0
+set hold_port_buffers    0
 
 # ---------------------------------------------------------------- routing
 set min_routing_layer    M2
