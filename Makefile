@@ -27,10 +27,14 @@ help:
 	@echo "make b0             stepping B0: spare cells on the 1.0 GHz layouts of every level, GDS and views"
 	@echo "make synth-b        synthesis of stepping B's top (SCU_STEPPING_B)"
 	@echo "make b1             stepping B1: the metal-only change on B0's top, GDS and views"
-	@echo "make spares         the spare check of B0; spare-table writes doc/spare_clusters.rst"
-	@echo "make signoff        every revision from a clean build to GDS, the released layouts against release 1.1,"
-	@echo "                    sign-off with release bars on thirteen configurations, own checks"
-	@echo "make own-checks     the project's own checks of the base; own-checks-eco, -1000, -b0 and -b1 of the others"
+	@echo "make compact        compact derivative: stepping B at 900 MHz, partitions a fifth smaller, spares designed in"
+	@echo "make spares         the spare check of B0; spares-compact that of the compact derivative;"
+	@echo "                    spare-table writes doc/spare_clusters.rst"
+	@echo "make signoff        every revision and the compact derivative from a clean build to GDS, the released"
+	@echo "                    layouts against release 1.2, sign-off with release bars on sixteen configurations,"
+	@echo "                    own checks"
+	@echo "make own-checks     the project's own checks of the base; own-checks-eco, -1000, -b0, -b1 and -compact"
+	@echo "                    of the others; own-checks-bad and own-checks-compact-bad their bad cases"
 	@echo "make ci             what CI runs on every landing"
 
 include tools/tools.mk
@@ -50,21 +54,23 @@ SIGNOFF_CI_CHECKS := lock,design,bench,mutants,coverage
 SIGNOFF_JOBS      ?= 8
 RECORD            ?=
 
-# Every level of the three revisions from its sources to GDS: the 870 MHz
-# base, the 900 MHz ECO rounds on the base layouts, and the 1.0 GHz grade's
-# rounds on the 900 MHz layouts. Then the sign-off command with its release
-# bars on every level of each revision, partitions first, and the project's
-# own checks of each revision. Every step runs; the target fails at the end
-# if any did.
+# Every level of every revision from its sources to GDS: the 870 MHz base,
+# the 900 MHz ECO rounds on the base layouts, the 1.0 GHz grade's rounds on
+# the 900 MHz layouts, stepping B's B0 and B1, and the compact derivative's
+# own layouts. The released layouts must equal release 1.2's. Then the
+# sign-off command with its release bars on every configuration, partitions
+# before their top, and the project's own checks of each revision. Every step
+# runs; the target fails at the end if any did.
 signoff:
 	@failed=""; \
 	$(MAKE) gds views gds-spondee_scu || failed="$$failed layout"; \
 	$(MAKE) eco eco-spondee_scu || failed="$$failed eco-layout"; \
 	$(MAKE) grade || failed="$$failed grade-layout"; \
 	$(MAKE) b0 synth-b b1 || failed="$$failed stepping-b-layout"; \
+	$(MAKE) compact || failed="$$failed compact-layout"; \
 	$(MAKE) check-layout-hashes || failed="$$failed layout-hashes"; \
 	for config in $(LEVELS) $(addsuffix _900,$(LEVELS)) $(addsuffix _1000,$(LEVELS)) \
-	              $(addsuffix _b0,$(LEVELS)) spondee_scu_b1; do \
+	              $(addsuffix _b0,$(LEVELS)) spondee_scu_b1 $(addsuffix _compact,$(LEVELS)); do \
 	  signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) $(RECORD) || failed="$$failed $$config"; \
 	done; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
@@ -72,6 +78,7 @@ signoff:
 	$(MAKE) own-checks-1000 || failed="$$failed own-checks-1000"; \
 	$(MAKE) own-checks-b0 || failed="$$failed own-checks-b0"; \
 	$(MAKE) own-checks-b1 || failed="$$failed own-checks-b1"; \
+	$(MAKE) own-checks-compact || failed="$$failed own-checks-compact"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # ---------------------------------------------------------------- spare places
@@ -85,35 +92,41 @@ spare-table: b0 b1
 	  > doc/spare_clusters.rst
 
 # ---------------------------------------------------------------- released layouts
-# The DEF and GDS of the 870 MHz, 900 MHz and 1.0 GHz revisions, against the
-# SHA-256 of release 1.1. layout-hashes writes the list from a build.
-RELEASED_LAYOUTS := $(foreach revision,$(BUILD) $(BUILD)/eco $(BUILD)/1000,$(foreach level,$(LEVELS),\
-                      $(revision)/$(level)/final/$(level).def $(revision)/$(level)/final/$(level).gds))
+# The DEF and GDS of the five layouts of release 1.2 (870 MHz, 900 MHz,
+# 1.0 GHz, and stepping B's B0 and B1), against their SHA-256 from release
+# 1.2. layout-hashes writes the list from a build.
+RELEASED_LAYOUTS := $(foreach revision,$(BUILD) $(BUILD)/eco $(BUILD)/1000 $(BUILD)/b0,$(foreach level,$(LEVELS),\
+                      $(revision)/$(level)/final/$(level).def $(revision)/$(level)/final/$(level).gds)) \
+                    $(BUILD)/b1/spondee_scu/final/spondee_scu.def $(BUILD)/b1/spondee_scu/final/spondee_scu.gds
 
 layout-hashes:
 	@{ echo "# SHA-256 of the released layouts, written by make layout-hashes"; \
-	   sha256sum $(RELEASED_LAYOUTS); } > runs/release-1.1.sha256
+	   sha256sum $(RELEASED_LAYOUTS); } > runs/release-1.2.sha256
 
 check-layout-hashes:
-	@grep -v '^#' runs/release-1.1.sha256 | sha256sum --check --strict
+	@grep -v '^#' runs/release-1.2.sha256 | sha256sum --check --strict
 
 # ---------------------------------------------------------------- hand-off views
 # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level, for the
 # 870 MHz base in build/handoff/base, the 900 MHz ECO revision in
 # build/handoff/900, which also holds the ECO scripts, and the 1.0 GHz grade
-# in build/handoff/1000 with its own scripts, and stepping B in
+# in build/handoff/1000 with its own scripts, stepping B in
 # build/handoff/b0 (spares) and build/handoff/b1 (the metal change at the top,
-# with B0's partitions). A revision's constraints read the base's, so both
+# with B0's partitions), and the compact derivative in build/handoff/compact
+# with its settings. A revision's constraints read the base's, so both
 # sets are copied side by side. The standalone constraints of each mode and
 # corner go beside them. The SPEF of each corner is the sign-off command's
 # extraction, so the hand-off reads the sign-off runs of every configuration.
-HANDOFF := $(BUILD)/handoff
+# A shorter list of revisions on the command line gathers only those.
+HANDOFF           := $(BUILD)/handoff
+HANDOFF_REVISIONS ?= base 900 1000 b0 b1 compact
 
-handoff: gds views gds-spondee_scu views-spondee_scu eco eco-spondee_scu grade b0 b1 handoff-sdc
-	@for revision in base 900 1000 b0 b1; do \
+handoff: gds views gds-spondee_scu views-spondee_scu eco eco-spondee_scu grade b0 b1 compact handoff-sdc
+	@for revision in $(HANDOFF_REVISIONS); do \
 	  for level in $(LEVELS); do \
 	    case $$revision in base) from=$(BUILD);; 900) from=$(BUILD)/eco;; 1000) from=$(BUILD)/1000;; \
-	      b0) from=$(BUILD)/b0;; *) from=$(BUILD)/b1; [ $$level = spondee_scu ] || from=$(BUILD)/b0;; esac; \
+	      b0) from=$(BUILD)/b0;; compact) from=$(BUILD)/compact/eco;; \
+	      *) from=$(BUILD)/b1; [ $$level = spondee_scu ] || from=$(BUILD)/b0;; esac; \
 	    to=$(HANDOFF)/$$revision/$$level; \
 	    config=$$level; \
 	    case $$revision in base) ;; b1) config=$${level}_b0; [ $$level = spondee_scu ] && config=$${level}_b1;; \
@@ -126,26 +139,30 @@ handoff: gds views gds-spondee_scu views-spondee_scu eco eco-spondee_scu grade b
 	    done; \
 	    cp constraints/scu_common.sdc constraints/$$level.sdc constraints/$$level.func.sdc \
 	       constraints/$$level.shift.sdc $$to/constraints/ || exit 1; \
-	    if [ $$revision = 900 ]; then \
-	      mkdir -p $$to/constraints/eco && cp constraints/eco/$$level.*sdc $$to/constraints/eco/ || exit 1; \
-	    fi; \
-	    if [ $$revision != base ] && [ $$revision != 900 ]; then \
-	      mkdir -p $$to/constraints/1000 && cp constraints/1000/$$level*.sdc $$to/constraints/1000/ || exit 1; \
-	    fi; \
+	    case $$revision in 900) \
+	      mkdir -p $$to/constraints/eco && cp constraints/eco/$$level.*sdc $$to/constraints/eco/ || exit 1;; \
+	    1000|b0|b1) \
+	      mkdir -p $$to/constraints/1000 && cp constraints/1000/$$level*.sdc $$to/constraints/1000/ || exit 1;; \
+	    compact) \
+	      mkdir -p $$to/constraints/compact && cp constraints/compact/$$level*.sdc $$to/constraints/compact/ || exit 1;; \
+	    esac; \
 	    mkdir -p $$to/constraints_standalone; \
 	    standalone=$$revision; [ $$revision = b1 ] && [ $$level != spondee_scu ] && standalone=b0; \
 	    cp $(HANDOFF_SDC)/$$standalone/$$level/$$level.*.sdc $$to/constraints_standalone/ || exit 1; \
 	  done; \
+	  scripts=$(HANDOFF)/$$revision/scripts; \
+	  case $$revision in \
+	    900)  mkdir -p $$scripts && cp flow/lib/eco.tcl flow/lib/top_eco.tcl $$scripts/ || exit 1; \
+	          for level in $(LEVELS); do cp flow/$$level/eco.tcl $$scripts/$${level}_eco.tcl || exit 1; done;; \
+	    1000) mkdir -p $$scripts && cp flow/lib/eco.tcl flow/lib/top_eco.tcl $$scripts/ || exit 1; \
+	          for level in $(LEVELS); do cp flow/$$level/grade_1000.tcl $$scripts/$${level}_grade_1000.tcl || exit 1; done;; \
+	    b0)   mkdir -p $$scripts && cp flow/lib/spares.tcl flow/lib/spare_cluster.tcl flow/lib/spare_sites.py \
+	            flow/stepping_b.mk $$scripts/ || exit 1;; \
+	    b1)   mkdir -p $$scripts && cp flow/lib/metal_eco.tcl flow/spondee_scu/b1_slverr.tcl flow/stepping_b.mk $$scripts/ || exit 1;; \
+	    compact) mkdir -p $$scripts && cp flow/compact.mk flow/lib/spare_cluster.tcl flow/lib/spare_sites.py $$scripts/ || exit 1; \
+	          for level in $(LEVELS); do cp flow/$$level/compact.tcl $$scripts/$${level}_compact.tcl || exit 1; done;; \
+	  esac; \
 	done
-	@mkdir -p $(HANDOFF)/900/scripts
-	@cp flow/lib/eco.tcl flow/lib/top_eco.tcl $(HANDOFF)/900/scripts/
-	@for level in $(LEVELS); do cp flow/$$level/eco.tcl $(HANDOFF)/900/scripts/$${level}_eco.tcl; done
-	@mkdir -p $(HANDOFF)/1000/scripts
-	@cp flow/lib/eco.tcl flow/lib/top_eco.tcl $(HANDOFF)/1000/scripts/
-	@for level in $(LEVELS); do cp flow/$$level/grade_1000.tcl $(HANDOFF)/1000/scripts/$${level}_grade_1000.tcl; done
-	@mkdir -p $(HANDOFF)/b0/scripts $(HANDOFF)/b1/scripts
-	@cp flow/lib/spares.tcl flow/lib/spare_sites.py flow/stepping_b.mk $(HANDOFF)/b0/scripts/
-	@cp flow/lib/metal_eco.tcl flow/spondee_scu/b1_slverr.tcl flow/stepping_b.mk $(HANDOFF)/b1/scripts/
 	@echo "hand-off views in $(HANDOFF)"
 
 bench:

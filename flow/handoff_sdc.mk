@@ -10,18 +10,22 @@ HANDOFF_SDC_CORNERS := SS FF
 HANDOFF_SDC_LIMIT   := 1.0
 SIGNOFF_SDC_TCL     := /opt/signoff/sdc.tcl
 
-# Layouts, partition views and constraints of each revision
-HANDOFF_SDC_REVISIONS := base 900 1000 b0 b1
-HANDOFF_LAYOUTS_base  := $(BUILD)
-HANDOFF_LAYOUTS_900   := $(BUILD)/eco
-HANDOFF_LAYOUTS_1000  := $(BUILD)/1000
-HANDOFF_LAYOUTS_b0    := $(BUILD)/b0
-HANDOFF_LAYOUTS_b1    := $(BUILD)/b1
-HANDOFF_SOURCE_base   := constraints
-HANDOFF_SOURCE_900    := constraints/eco
-HANDOFF_SOURCE_1000   := constraints/1000
-HANDOFF_SOURCE_b0     := constraints/1000
-HANDOFF_SOURCE_b1     := constraints/1000
+# Layouts, partition views and constraints of each revision, the compact
+# derivative last. A smaller list on the command line writes and compares
+# only those revisions.
+HANDOFF_SDC_REVISIONS   := base 900 1000 b0 b1 compact
+HANDOFF_LAYOUTS_base    := $(BUILD)
+HANDOFF_LAYOUTS_900     := $(BUILD)/eco
+HANDOFF_LAYOUTS_1000    := $(BUILD)/1000
+HANDOFF_LAYOUTS_b0      := $(BUILD)/b0
+HANDOFF_LAYOUTS_b1      := $(BUILD)/b1
+HANDOFF_LAYOUTS_compact := $(BUILD)/compact/eco
+HANDOFF_SOURCE_base     := constraints
+HANDOFF_SOURCE_900      := constraints/eco
+HANDOFF_SOURCE_1000     := constraints/1000
+HANDOFF_SOURCE_b0       := constraints/1000
+HANDOFF_SOURCE_b1       := constraints/1000
+HANDOFF_SOURCE_compact  := constraints/compact
 
 # B1 changes the top alone, which stands among B0's partitions
 HANDOFF_LEVELS_b1     := spondee_scu
@@ -122,31 +126,37 @@ check-handoff-sdc: $(HANDOFF_SDC_FILES)
 
 # Each case edits a copy of one generated file, named by its path under
 # build/handoff-sdc; the comparison must fail on the port that the case names.
-# A last case times the bank's scan shift at FF with the kit's own sequential
-# views, whose clock gates stop the rising edge, and must fail on the
-# registers left without it.
+# A case of a revision left out of the list is named as skipped. A last case
+# times the bank's scan shift at FF with the kit's own sequential views,
+# whose clock gates stop the rising edge, and must fail on the registers left
+# without it.
 HANDOFF_SDC_CASES := $(wildcard tests/cases/handoff_sdc_bad_*.sed)
+
+# A shell case arm that sets a revision's layouts, partitions and source
+handoff_case_arm = $(1)) layouts=$(HANDOFF_LAYOUTS_$(1)); parts=$(call handoff_parts,$(1)); source=$(HANDOFF_SOURCE_$(1));;
 
 check-handoff-sdc-bad: $(HANDOFF_SDC_FILES)
 	@for case in $(HANDOFF_SDC_CASES); do \
 	  file=$$(sed -n 's/^# file: //p' $$case); item=$$(sed -n 's/^# fails: //p' $$case); \
 	  revision=$${file%%/*}; name=$$(basename $$file .sdc); level=$${name%%.*}; \
 	  mode=$$(echo $$name | cut -d. -f2); corner=$$(echo $$name | cut -d. -f3); \
+	  case $$revision in \
+	    $(foreach revision,$(HANDOFF_SDC_REVISIONS),$(call handoff_case_arm,$(revision))) \
+	    *) echo "$$case: skipped, $$revision is not among $(HANDOFF_SDC_REVISIONS)"; continue;; \
+	  esac; \
 	  folder=$(HANDOFF_SDC)/bad/$$(basename $$case .sed); rm -rf $$folder; mkdir -p $$folder; \
 	  test -f $(HANDOFF_SDC)/$$file || { echo "$$case: no file $(HANDOFF_SDC)/$$file"; exit 1; }; \
 	  sed -f $$case $(HANDOFF_SDC)/$$file > $$folder/$$name.sdc; \
 	  cmp -s $(HANDOFF_SDC)/$$file $$folder/$$name.sdc && { echo "$$case: changed nothing in $$file"; exit 1; }; \
-	  case $$revision in base) layouts=$(HANDOFF_LAYOUTS_base); source=$(HANDOFF_SOURCE_base);; \
-	    900) layouts=$(HANDOFF_LAYOUTS_900); source=$(HANDOFF_SOURCE_900);; \
-	    *) layouts=$(HANDOFF_LAYOUTS_1000); source=$(HANDOFF_SOURCE_1000);; esac; \
 	  suffix=$$([ $$revision = base ] || echo _$$revision); \
 	  parasitics=$(BUILD)/signoff/$$level$$suffix/parasitics/$$corner.spef; \
-	  row="{$$level $$revision $$mode $$corner $$source/$$level.$$mode.sdc $$folder/$$name.sdc $$layouts/$$level/final $$layouts $$parasitics}"; \
+	  row="{$$level $$revision $$mode $$corner $$source/$$level.$$mode.sdc $$folder/$$name.sdc $$layouts/$$level/final $$parts $$parasitics}"; \
 	  if $(call handoff_sdc_compare,$$row,$$folder,$$folder/compare.txt) > $$folder/run.log 2>&1; then \
 	    echo "$$case: the comparison passed a bad file"; exit 1; fi; \
 	  grep "through port $$item differs" $$folder/compare.txt || { echo "$$case: $$item did not fail"; exit 1; }; \
 	done
-	@folder=$(HANDOFF_SDC)/bad/kit_views; rm -rf $$folder; mkdir -p $$folder; \
+	@$(if $(filter base,$(HANDOFF_SDC_REVISIONS)),,echo "kit views: skipped, base is not among $(HANDOFF_SDC_REVISIONS)"; exit 0;) \
+	folder=$(HANDOFF_SDC)/bad/kit_views; rm -rf $$folder; mkdir -p $$folder; \
 	row="$(call handoff_sdc_row,base,scu_bank,shift,FF,$(HANDOFF_SDC)/base/scu_bank/scu_bank.shift.FF.sdc)"; \
 	if COMPARE_ROWS="$$row" COMPARE_DIR=$$folder COMPARE_TABLE=$$folder/compare.txt COMPARE_RUN="$(STA_RUN)" \
 	     TIMER_LIBERTY=$(KIT_DIR)/lib/NLDM COMPARE_JOBS=$(THREADS) COMPARE_LIMIT=$(HANDOFF_SDC_LIMIT) \

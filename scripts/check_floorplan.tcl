@@ -268,7 +268,7 @@ proc next_on_chain {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDF* $master] && $pin eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
@@ -279,11 +279,17 @@ proc next_on_chain {net} {
   return $found
 }
 
+# A spare flop designed in keeps its scan input on its cluster's tie net and
+# stays off the chains until a metal change uses it, so it is not counted.
 set flops 0
+set spare_flops 0
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDF* $master]} {
+  set scan_input [expr {[string match SDF* $master] ? [[$inst findITerm SI] getNet] : "NULL"}]
+  if {[string match spare_* [$inst getName]] && $scan_input ne "NULL" && [string match spare_*_low [$scan_input getName]]} {
+    incr spare_flops
+  } elseif {[string match SDF* $master]} {
     incr flops
   } elseif {[regexp {^(DFF|DHL|DLL|ASYNC)} $master]} {
     lappend plain [$inst getName]
@@ -344,9 +350,10 @@ if {[llength $lengths] > 0 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc:
   lappend chain_faults "lengths $lengths are not balanced"
 }
 result scan-chains [expr {[llength $chain_faults] == 0}] \
-  [expr {[llength $chain_faults] ? [lindex $chain_faults 0] : "$scan_chains chains of $lengths flops, all $flops flops"}]
+  [expr {[llength $chain_faults] ? [lindex $chain_faults 0] : "$scan_chains chains of $lengths flops, all $flops flops[expr {$spare_flops ? ", $spare_flops spare flops off them" : ""}]"}]
 
-# scan_en reaches every scan flop's SE through a tree of buffers and inverters
+# scan_en reaches every scan flop's SE through a tree of buffers and inverters,
+# clock inverters among them, which repair may also choose
 set scan_enable [$block findBTerm scan_en]
 set reached 0
 set widest 0
@@ -364,7 +371,7 @@ while {[llength $nets] > 0} {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SE"} {
       incr reached
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
       lappend nets [[$inst findITerm Y] getNet]
     }
   }

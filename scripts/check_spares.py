@@ -42,7 +42,13 @@ class Report:
         else:
             verdict = "FAIL"
             self.failed += 1
-        print(f"{verdict:<5} {name:<30} {detail}")
+        self.line(verdict, name, detail)
+
+    def not_applicable(self, name, reason):
+        self.line("N/A", name, reason)
+
+    def line(self, verdict, name, detail):
+        print(f"{verdict:<5} {name:<36} {detail}")
 
 
 def read_pending(path):
@@ -90,12 +96,16 @@ def counted(master):
 
 
 # ---------------------------------------------------------------- checks
+# With a start layout the spares were added to it, and the share counts that
+# layout's cells. Spares designed in have no start layout, so the share then
+# counts the level's other cells.
 def check_level(report, level, path, start_path):
     cells, pins = read_def(path)
-    start_cells, _ = read_def(start_path)
     logic = [(name, x, y) for name, (master, status, x, y) in cells.items()
              if counted(master) and not SPARE.match(name)]
-    start_count = sum(1 for master, _, _, _ in start_cells.values() if counted(master))
+    if start_path:
+        start_cells, _ = read_def(start_path)
+        start_count = sum(1 for master, _, _, _ in start_cells.values() if counted(master))
 
     clusters = collections.defaultdict(list)
     for name, (master, status, x, y) in cells.items():
@@ -154,16 +164,22 @@ def check_level(report, level, path, start_path):
     report.item(f"{level}_reach", beyond == 0 and centres,
                 f"{len(logic)} cells, farthest {worst[0]:.1f} um ({worst[1]}), {beyond} beyond {REACH_UM:.0f} um")
 
-    # Share of the level's cells in the routed layout before the spares
+    # Share of the level's cells in the start layout, or of its other cells
     spares = sum(1 for members in clusters.values() for _, master, _, _, _ in members
                  if not master.startswith("TIE"))
     ties = sum(len(members) for members in clusters.values()) - spares
-    share = 100.0 * spares / start_count
+    base = start_count if start_path else len(logic)
+    share = 100.0 * spares / base if base else float("inf")
     report.item(f"{level}_share", SHARE_PCT[0] <= share <= SHARE_PCT[1],
-                f"{spares} spares and {ties} ties, {share:.2f}% of {start_count} cells "
-                f"(limits {SHARE_PCT[0]:.0f}% to {SHARE_PCT[1]:.0f}%)")
+                f"{spares} spares and {ties} ties, {share:.2f}% of {base} "
+                + ("cells" if start_path else "other cells")
+                + f" (limits {SHARE_PCT[0]:.0f}% to {SHARE_PCT[1]:.0f}%)")
 
     # No cell of the start layout is lost
+    if not start_path:
+        report.not_applicable(f"{level}_start_cells",
+                              "spares designed in with the logic, so there is no start layout to keep")
+        return
     missing = [name for name, (master, _, _, _) in start_cells.items()
                if counted(master) and name not in cells]
     report.item(f"{level}_start_cells", not missing,
@@ -173,14 +189,15 @@ def check_level(report, level, path, start_path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", action="append", default=[], help="NAME=DEF,START_DEF")
+    parser.add_argument("--level", action="append", default=[], metavar="NAME=DEF[,START_DEF]",
+                        help="a level's layout, and the layout it started from if its spares were added later")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     report = Report(read_pending(args.pending))
     for entry in args.level:
-        level, files = entry.split("=", 1)
-        path, start = files.split(",")
+        level, _, files = entry.partition("=")
+        path, _, start = files.partition(",")
         try:
             check_level(report, level, path, start)
         except (OSError, ValueError) as error:

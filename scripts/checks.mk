@@ -16,8 +16,10 @@ SIGNOFF_OUT_scu_bank    ?= $(BUILD)/signoff/scu_bank
 SIGNOFF_OUT_scu_dist    ?= $(BUILD)/signoff/scu_dist
 SIGNOFF_OUT_spondee_scu ?= $(BUILD)/signoff/spondee_scu
 
-.PHONY: own-checks own-checks-bad own-checks-eco own-checks-1000 scan-sim scan-sim-bad four-state four-state-bad \
-        flat-timing flat-timing-bad targets targets-bad $(addprefix scan-sim-,$(CHECK_LEVELS))
+.PHONY: own-checks own-checks-bad own-checks-eco own-checks-1000 own-checks-b0 own-checks-b1 \
+        own-checks-compact own-checks-compact-bad scan-sim scan-sim-bad four-state four-state-bad \
+        flat-timing flat-timing-bad targets targets-bad spares spares-bad spares-compact spares-compact-bad \
+        floorplan-check floorplan-check-bad $(addprefix scan-sim-,$(CHECK_LEVELS))
 
 # ---------------------------------------------------------------- all checks
 # Every check runs even when an earlier one fails, and the summary names each
@@ -78,28 +80,65 @@ own-checks-b0:
 own-checks-b1:
 	@$(MAKE) --no-print-directory own-checks $(B1_CHECK_VARS)
 
+# The compact derivative: stepping B at 900 MHz on smaller partitions, with
+# its spares placed among the logic, so that its spare check has no start
+# layout. Its placed floorplans are checked here too, since they carry its
+# channels and the top's M7 reservation.
+COMPACT_LAYOUTS    := $(BUILD)/compact/eco
+COMPACT_CHECK_VARS := CHECKS_DIR=$(BUILD)/checks/compact FLAT_SDC_DIR=constraints/compact TARGET_LAYOUTS=$(COMPACT_LAYOUTS) \
+                      TARGET_DESIGN=compact TARGET_FLOORPLANS=$(BUILD)/compact \
+                      $(foreach level,$(CHECK_LEVELS),SIGNOFF_OUT_$(level)=$(BUILD)/signoff/$(level)_compact) \
+                      SCAN_NETLISTS_scu_bank=$(COMPACT_LAYOUTS)/scu_bank/final/scu_bank.v \
+                      SCAN_NETLISTS_scu_dist=$(COMPACT_LAYOUTS)/scu_dist/final/scu_dist.v \
+                      "SCAN_NETLISTS_spondee_scu=$(COMPACT_LAYOUTS)/spondee_scu/final/spondee_scu.v $(COMPACT_LAYOUTS)/scu_bank/final/scu_bank.v $(COMPACT_LAYOUTS)/scu_dist/final/scu_dist.v" \
+                      "FOUR_STATE_DEFINES=$(SIM_DEFINE)SCU_STEPPING_B" \
+                      "FOUR_STATE_NETLISTS=$(BUILD)/b1/spondee_scu/synth/synth.v $(BUILD)/scu_bank/synth/synth.v $(BUILD)/scu_dist/synth/synth.v" \
+                      SPARE_LAYOUTS=$(COMPACT_LAYOUTS) SPARE_STARTS= SPARE_SUFFIX=_compact \
+                      "SPARE_CASES=$(wildcard tests/cases/spares_compact_bad_*.sed)" \
+                      FLOORPLAN_BUILD=$(BUILD)/compact FLOORPLAN_VARIANT=compact FLOORPLAN_PARTITIONS=$(COMPACT_LAYOUTS)
+
+own-checks-compact:
+	@$(MAKE) --no-print-directory own-checks $(COMPACT_CHECK_VARS) "OWN_CHECKS=$(OWN_CHECKS) spares floorplan-check"
+
+own-checks-compact-bad:
+	@$(MAKE) --no-print-directory own-checks-bad $(COMPACT_CHECK_VARS) "OWN_CHECKS_BAD=$(OWN_CHECKS_BAD) floorplan-check-bad"
+
+spares-compact spares-compact-bad:
+	@$(MAKE) --no-print-directory $(subst -compact,,$@) $(COMPACT_CHECK_VARS)
+
 # ---------------------------------------------------------------- spare cells
-# Clusters, reach and share of each level's spares in B0, against the
-# 1.0 GHz layout it started from
-SPARE_LEVELS := $(foreach level,$(CHECK_LEVELS),--level $(level)=$(BUILD)/b0/$(level)/final/$(level).def,$(BUILD)/1000/$(level)/final/$(level).def)
+# Clusters, reach and share of each level's spares, by default in B0 against
+# the 1.0 GHz layout it started from. With no start layout the spares were
+# designed in, and the share counts the level's other cells. Items take the
+# level's name and the suffix, so that each design has its own pending keys.
+SPARE_LAYOUTS ?= $(BUILD)/b0
+SPARE_STARTS  ?= $(BUILD)/1000
+SPARE_SUFFIX  ?=
+
+# $(call spare_level,LEVEL,LAYOUT)
+comma       := ,
+spare_level  = --level $(1)$(SPARE_SUFFIX)=$(2)$(if $(SPARE_STARTS),$(comma)$(SPARE_STARTS)/$(1)/final/$(1).def)
 
 spares:
 	@mkdir -p $(CHECKS_DIR)
-	@$(PYTHON) scripts/check_spares.py $(SPARE_LEVELS) > $(CHECKS_DIR)/spares.rpt 2>&1; \
+	@$(PYTHON) scripts/check_spares.py \
+	  $(foreach level,$(CHECK_LEVELS),$(call spare_level,$(level),$(SPARE_LAYOUTS)/$(level)/final/$(level).def)) \
+	  > $(CHECKS_DIR)/spares.rpt 2>&1; \
 	status=$$?; cat $(CHECKS_DIR)/spares.rpt; exit $$status
 
-# Each case edits a copy of a level's B0 layout, and the item it names must fail
-SPARE_CASES := $(wildcard tests/cases/spares_bad_*.sed)
+# Each case edits a copy of a level's layout, and the item it names must fail
+SPARE_CASES ?= $(wildcard tests/cases/spares_bad_*.sed)
 
 spares-bad:
+	@test -n "$(SPARE_CASES)" || { echo "spares-bad: no cases"; exit 1; }
 	@for case in $(SPARE_CASES); do \
 	  level=$$(sed -n 's/^# level: //p' $$case); item=$$(sed -n 's/^# fails: //p' $$case); \
 	  folder=$(CHECKS_DIR)/bad/$$(basename $$case .sed); mkdir -p $$folder; \
-	  layout=$(BUILD)/b0/$$level/final/$$level.def; \
+	  layout=$(SPARE_LAYOUTS)/$$level/final/$$level.def; \
 	  test -f $$layout || { echo "$$case: no layout $$layout"; exit 1; }; \
 	  sed -f $$case $$layout > $$folder/$$level.def; \
 	  cmp -s $$layout $$folder/$$level.def && { echo "$$case: changed nothing in $$layout"; exit 1; }; \
-	  if $(PYTHON) scripts/check_spares.py --level $$level=$$folder/$$level.def,$(BUILD)/1000/$$level/final/$$level.def \
+	  if $(PYTHON) scripts/check_spares.py --level $${level}$(SPARE_SUFFIX)=$$folder/$$level.def$(if $(SPARE_STARTS),$(comma)$(SPARE_STARTS)/$$level/final/$$level.def) \
 	       > $$folder/spares.rpt 2>&1; then echo "$$case: the check passed a bad layout"; exit 1; fi; \
 	  for one in $$item; do \
 	    grep "^FAIL  $$one " $$folder/spares.rpt || { echo "$$case: $$one did not fail"; exit 1; }; \
@@ -140,14 +179,17 @@ $(addprefix scan-sim-,$(CHECK_LEVELS)): scan-sim-%:
 	[ $$status -eq 0 ] && grep -q "^SCAN SHIFT PASS" $(CHECKS_DIR)/scan/$*/sim.log \
 	  || { echo "scan-sim-$*: failed, log in $(CHECKS_DIR)/scan/$*/sim.log"; exit 1; }
 
-# Each case edits a copy of a final netlist, and its chain must fail
+# Each case edits a copy of a level's own final netlist, and its chain must fail
 SCAN_CASES := $(wildcard tests/cases/scan_bad_*.sed)
+
+# A shell case arm that sets a level's own netlist
+scan_case_arm = $(1)) netlist=$(firstword $(SCAN_NETLISTS_$(1)));;
 
 scan-sim-bad:
 	@for case in $(SCAN_CASES); do \
 	  level=$$(sed -n 's/^# level: //p' $$case); item=$$(sed -n 's/^# fails: //p' $$case); \
 	  folder=$(CHECKS_DIR)/bad/$$(basename $$case .sed); mkdir -p $$folder; \
-	  netlist=$(BUILD)/$$level/final/$$level.v; \
+	  case $$level in $(foreach level,$(CHECK_LEVELS),$(call scan_case_arm,$(level))) esac; \
 	  test -f $$netlist || { echo "$$case: no netlist $$netlist"; exit 1; }; \
 	  sed -f $$case $$netlist > $$folder/$$level.v; \
 	  cmp -s $$netlist $$folder/$$level.v && { echo "$$case: changed nothing in $$netlist"; exit 1; }; \
@@ -241,12 +283,15 @@ flat-timing-bad:
 # ---------------------------------------------------------------- targets
 # SLVT share across the block, starting utilization of each partition, and
 # each partition's static drop added to the top's
-TARGET_RUNS    := $(foreach level,$(CHECK_LEVELS),--run $(level)=$(SIGNOFF_OUT_$(level)))
-TARGET_LAYOUTS ?= $(BUILD)
+TARGET_RUNS       := $(foreach level,$(CHECK_LEVELS),--run $(level)=$(SIGNOFF_OUT_$(level)))
+TARGET_LAYOUTS    ?= $(BUILD)
+TARGET_FLOORPLANS ?= $(BUILD)
+TARGET_DESIGN     ?= release
 
 targets:
 	@mkdir -p $(CHECKS_DIR)
-	@$(PYTHON) scripts/targets.py --build $(BUILD) --layouts $(TARGET_LAYOUTS) $(TARGET_OVERRIDE) $(TARGET_RUNS) > $(CHECKS_DIR)/targets.rpt 2>&1; \
+	@$(PYTHON) scripts/targets.py --build $(BUILD) --design $(TARGET_DESIGN) --floorplans $(TARGET_FLOORPLANS) \
+	  --layouts $(TARGET_LAYOUTS) $(TARGET_OVERRIDE) $(TARGET_RUNS) > $(CHECKS_DIR)/targets.rpt 2>&1; \
 	status=$$?; cat $(CHECKS_DIR)/targets.rpt; exit $$status
 
 # Each case edits a copy of a partition's floorplan, and the item it names must fail
@@ -256,10 +301,62 @@ targets-bad:
 	@for case in $(TARGET_CASES); do \
 	  level=$$(sed -n 's/^# level: //p' $$case); item=$$(sed -n 's/^# fails: //p' $$case); \
 	  folder=$(CHECKS_DIR)/bad/$$(basename $$case .sed); mkdir -p $$folder; \
-	  floorplan=$(BUILD)/$$level/1_floorplan.def; \
+	  floorplan=$(TARGET_FLOORPLANS)/$$level/1_floorplan.def; \
 	  test -f $$floorplan || { echo "$$case: no floorplan $$floorplan"; exit 1; }; \
 	  sed -f $$case $$floorplan > $$folder/1_floorplan.def; \
-	  if $(PYTHON) scripts/targets.py --build $(BUILD) $(TARGET_RUNS) --floorplan $$level=$$folder/1_floorplan.def \
+	  if $(PYTHON) scripts/targets.py --build $(BUILD) --design $(TARGET_DESIGN) --floorplans $(TARGET_FLOORPLANS) \
+	       $(TARGET_RUNS) --floorplan $$level=$$folder/1_floorplan.def \
 	       > $$folder/targets.rpt 2>&1; then echo "$$case: the targets passed a bad floorplan"; exit 1; fi; \
 	  grep "^FAIL  $$item " $$folder/targets.rpt || { echo "$$case: $$item did not fail"; exit 1; }; \
+	done
+
+# ---------------------------------------------------------------- placed floorplans
+# The floorplan and scan check of every level's placed DEF, and at the top
+# also the partition column, facing pins, channels, M7 reservation and
+# supply straps. The DEFs are no prerequisites, so that no rule here starts
+# the layout flow. A derivative names its folder, its settings and the
+# partitions' final views that its top reads.
+FLOORPLAN_BUILD      ?= $(BUILD)
+FLOORPLAN_VARIANT    ?=
+FLOORPLAN_PARTITIONS ?=
+FLOORPLAN_ENV         = $(if $(FLOORPLAN_VARIANT),VARIANT=$(FLOORPLAN_VARIANT)) \
+                        $(if $(FLOORPLAN_PARTITIONS),PARTITION_BUILD=$(FLOORPLAN_PARTITIONS))
+
+# $(call floorplan_run,LEVEL,DEF,FOLDER): reports in FOLDER, status in status
+define floorplan_run
+mkdir -p $(3); status=0; \
+test -f $(2) || { echo "FAIL  $(1) floorplan: no placed layout $(2)"; status=1; }; \
+if [ $$status -eq 0 ]; then \
+  checks=check_floorplan; [ $(1) != spondee_scu ] || checks="$$checks check_floorplan_top"; \
+  for check in $$checks; do \
+    LEVEL=$(1) $(FLOORPLAN_ENV) DEF=$(2) timeout $(CHECK_TIMEOUT) $(OPENROAD_RUN) scripts/$$check.tcl \
+      > $(3)/$$check.rpt 2>&1 || status=1; \
+  done; \
+fi
+endef
+
+floorplan-check:
+	@failed=""; \
+	for level in $(CHECK_LEVELS); do \
+	  $(call floorplan_run,$$level,$(FLOORPLAN_BUILD)/$$level/4_place.def,$(CHECKS_DIR)/floorplan/$$level); \
+	  grep -hE "^(PASS|FAIL|OPEN|N/A|INFO|FLOORPLAN|Error)" $(CHECKS_DIR)/floorplan/$$level/*.rpt 2>/dev/null; \
+	  [ $$status -eq 0 ] || failed="$$failed $$level"; \
+	done; \
+	[ -z "$$failed" ] || { echo "floorplan-check: failed:$$failed, reports in $(CHECKS_DIR)/floorplan"; exit 1; }
+
+# Each case edits a copy of a level's placed DEF, and the item it names must
+# fail. The partition cases of the flow's own check and the top's cases run.
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_bad_*.sed tests/cases/floorplan_top_bad_*.sed)
+
+floorplan-check-bad:
+	@for case in $(FLOORPLAN_CASES); do \
+	  level=$$(sed -n 's/^# level: //p' $$case); item=$$(sed -n 's/^# fails: //p' $$case); \
+	  folder=$(CHECKS_DIR)/bad/$$(basename $$case .sed); rm -rf $$folder; mkdir -p $$folder; \
+	  layout=$(FLOORPLAN_BUILD)/$$level/4_place.def; \
+	  test -f $$layout || { echo "$$case: no placed layout $$layout"; exit 1; }; \
+	  sed -f $$case $$layout > $$folder/$$level.def; \
+	  cmp -s $$layout $$folder/$$level.def && { echo "$$case: changed nothing in $$layout"; exit 1; }; \
+	  $(call floorplan_run,$$level,$$folder/$$level.def,$$folder); \
+	  [ $$status -ne 0 ] || { echo "$$case: the check passed a bad layout"; exit 1; }; \
+	  grep -h "^FAIL  $$item " $$folder/*.rpt || { echo "$$case: $$item did not fail"; exit 1; }; \
 	done

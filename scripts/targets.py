@@ -14,10 +14,19 @@ KIT_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms
 # ---------------------------------------------------------------- targets
 # The levels' static drops add, so each partition's is summed with the top's
 SLVT_LIMIT_PCT        = 25.0
-UTILIZATION_PCT       = {"scu_bank": 48.0, "scu_dist": 50.0}
 UTILIZATION_TOLERANCE = 1.0
 IR_LIMIT_PCT          = 3.0
 RAILS                 = ["VDD", "VSS"]
+
+# Starting utilization of each partition and each level's share of the drop.
+# The compact derivative's partitions are a fifth smaller, and its top takes
+# a larger share, because the same current crosses fewer supply pins.
+DESIGNS = {
+    "release": {"utilization": {"scu_bank": 48.0, "scu_dist": 50.0},
+                "drop_share":  {"spondee_scu": 2.0, "scu_bank": 1.0, "scu_dist": 1.0}},
+    "compact": {"utilization": {"scu_bank": 60.0, "scu_dist": 62.0},
+                "drop_share":  {"spondee_scu": 2.3, "scu_bank": 0.7, "scu_dist": 0.7}},
+}
 
 # Copies of each partition in the block
 COPIES = {"spondee_scu": 1, "scu_bank": 4, "scu_dist": 1}
@@ -131,7 +140,7 @@ def slvt_share(report, final_defs):
                 + "; ".join(parts))
 
 
-def utilization(report, floorplan_defs, sizes, site_height):
+def utilization(report, floorplan_defs, sizes, site_height, targets):
     for level, path in floorplan_defs.items():
         name = f"utilization/{level}"
         if not os.path.isfile(path):
@@ -148,13 +157,13 @@ def utilization(report, floorplan_defs, sizes, site_height):
             report.item(name, False, str(error), missing=True)
             continue
         value = 100.0 * area / core
-        target = UTILIZATION_PCT[level]
+        target = targets[level]
         report.item(name, abs(value - target) <= UTILIZATION_TOLERANCE,
                     f"{value:.1f}% at the floorplan against {target:.0f}% within {UTILIZATION_TOLERANCE:.0f} point"
                     f" ({area:.0f} of {core:.0f} um2)")
 
 
-def rail_drops(run, layout):
+def rail_drops(run, layout, share):
     """Drop of each rail from a sign-off report, as a share of the supply."""
     path = os.path.join(run, "report.json")
     if not os.path.isfile(path):
@@ -176,12 +185,15 @@ def rail_drops(run, layout):
     elif digest is None:
         raise ValueError(f"{path} does not name {layout}")
 
+    # The run must have held the level to this design's share
     drops = {}
     for item in check["items"]:
         match = re.match(r"^drop/(\w+)$", item.get("name", ""))
-        value = re.match(r"^([0-9.]+) %", item.get("text", ""))
+        value = re.match(r"^([0-9.]+) % \(at most ([0-9.]+)\)", item.get("text", ""))
         if match is None or value is None:
             raise ValueError(f"{path}: ir item not understood: {item.get('name')} {item.get('text')}")
+        if abs(float(value.group(2)) - share) > 1e-6:
+            raise ValueError(f"{path} holds {match.group(1)} to {value.group(2)}%, not to the share of {share}%")
         drops[match.group(1)] = float(value.group(1))
     for rail in RAILS:
         if rail not in drops:
@@ -189,11 +201,11 @@ def rail_drops(run, layout):
     return drops
 
 
-def ir_drop(report, runs, layouts):
+def ir_drop(report, runs, layouts, shares):
     drops = {}
     for level, run in runs.items():
         try:
-            drops[level] = rail_drops(run, layouts[level])
+            drops[level] = rail_drops(run, layouts[level], shares[level])
         except ValueError as error:
             report.item(f"ir-drop/{level}", False, str(error), missing=True)
     top = "spondee_scu"
@@ -209,7 +221,7 @@ def ir_drop(report, runs, layouts):
             total = drops[level][rail] + drops[top][rail]
             report.item(name, total <= IR_LIMIT_PCT,
                         f"{total:.3f}% = {drops[level][rail]:.3f}% inside + {drops[top][rail]:.3f}% at the top"
-                        f" (limit {IR_LIMIT_PCT:.0f}%)")
+                        f" (limit {IR_LIMIT_PCT:.0f}%, shares {shares[level]:g}% and {shares[top]:g}%)")
 
 
 def main():
@@ -217,6 +229,10 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--run", action="append", default=[], metavar="LEVEL=DIR",
                         help="sign-off output folder of a level")
+    parser.add_argument("--design", choices=sorted(DESIGNS), default="release",
+                        help="whose starting utilization and drop shares apply")
+    parser.add_argument("--floorplans", default=None, metavar="DIR",
+                        help="folder of the floorplans, LEVEL/1_floorplan.def, if not the build folder")
     parser.add_argument("--floorplan", action="append", default=[], metavar="LEVEL=DEF",
                         help="another floorplan of a partition")
     parser.add_argument("--layouts", default=None, metavar="DIR",
@@ -226,9 +242,11 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
+    design = DESIGNS[args.design]
     levels = list(COPIES)
     runs = {level: os.path.join(args.build, "signoff", level) for level in levels}
-    floorplans = {level: os.path.join(args.build, level, "1_floorplan.def") for level in UTILIZATION_PCT}
+    floorplans = {level: os.path.join(args.floorplans or args.build, level, "1_floorplan.def")
+                  for level in design["utilization"]}
     for given, table in ((args.run, runs), (args.floorplan, floorplans)):
         for entry in given:
             level, _, path = entry.partition("=")
@@ -252,10 +270,10 @@ def main():
     lefs = [os.path.join(KIT_LEF, f"asap7sc7p5t_28_{flavor}_1x_220121a.lef") for flavor in ("R", "L", "SL")]
     lefs.append(os.path.join(KIT_LEF, "fakeregfile_128x64.lef"))
     sizes, site_height = read_sizes(lefs)
-    utilization(report, floorplans, sizes, site_height)
+    utilization(report, floorplans, sizes, site_height, design["utilization"])
 
     # ---------------------------------------------------------------- static drop
-    ir_drop(report, runs, final_defs)
+    ir_drop(report, runs, final_defs, design["drop_share"])
 
     if report.failed:
         print(f"TARGETS FAIL: {report.failed} items")
