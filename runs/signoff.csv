@@ -67,6 +67,23 @@ scu_bank_b0,setup_slack_ns,0.027287
 scu_bank_b0,synth_cells,22769
 scu_bank_b0,timed_endpoints,28448
 scu_bank_b0,wire_length_um,239597
+scu_bank_compact,bench_cycles,6863
+scu_bank_compact,bench_elem_per_cycle,4
+scu_bank_compact,bench_probe_latency,8
+scu_bank_compact,bench_probe_per_cycle,4
+scu_bank_compact,bench_retire_per_cycle,4
+scu_bank_compact,cell_area_um2,4648.41
+scu_bank_compact,core_area_um2,7849.67
+scu_bank_compact,die_area_um2,8120
+scu_bank_compact,excepted_endpoints,0
+scu_bank_compact,exceptions,4
+scu_bank_compact,hold_slack_ns,0.00995
+scu_bank_compact,period_ns,1.1111
+scu_bank_compact,power_mw,20.0762
+scu_bank_compact,setup_slack_ns,0.06365
+scu_bank_compact,synth_cells,22769
+scu_bank_compact,timed_endpoints,28448
+scu_bank_compact,wire_length_um,210534
 scu_dist,bench_cycles,6863
 scu_dist,bench_elem_per_cycle,4
 scu_dist,bench_probe_latency,8
@@ -135,6 +152,23 @@ scu_dist_b0,setup_slack_ns,0.016526
 scu_dist_b0,synth_cells,19779
 scu_dist_b0,timed_endpoints,23516
 scu_dist_b0,wire_length_um,228529
+scu_dist_compact,bench_cycles,6863
+scu_dist_compact,bench_elem_per_cycle,4
+scu_dist_compact,bench_probe_latency,8
+scu_dist_compact,bench_probe_per_cycle,4
+scu_dist_compact,bench_retire_per_cycle,4
+scu_dist_compact,cell_area_um2,4130.82
+scu_dist_compact,core_area_um2,5772.67
+scu_dist_compact,die_area_um2,5976
+scu_dist_compact,excepted_endpoints,0
+scu_dist_compact,exceptions,4
+scu_dist_compact,hold_slack_ns,0.010388
+scu_dist_compact,period_ns,1.1111
+scu_dist_compact,power_mw,4.3904
+scu_dist_compact,setup_slack_ns,0.021807
+scu_dist_compact,synth_cells,19779
+scu_dist_compact,timed_endpoints,23516
+scu_dist_compact,wire_length_um,200712
 spondee_scu,bench_cycles,6863
 spondee_scu,bench_elem_per_cycle,4
 spondee_scu,bench_probe_latency,8
@@ -225,3 +259,21 @@ spondee_scu_b1,setup_slack_ns,0.026661
 spondee_scu_b1,synth_cells,4878
 spondee_scu_b1,timed_endpoints,9772
 spondee_scu_b1,wire_length_um,92068.8
+spondee_scu_compact,bench_cycles,6863
+spondee_scu_compact,bench_elem_per_cycle,4
+spondee_scu_compact,bench_probe_latency,8
+spondee_scu_compact,bench_probe_per_cycle,4
+spondee_scu_compact,bench_retire_per_cycle,4
+spondee_scu_compact,cell_area_um2,1102.07
+spondee_scu_compact,core_area_um2,50563.4
+spondee_scu_compact,die_area_um2,51067
+spondee_scu_compact,excepted_endpoints,4
+spondee_scu_compact,exceptions,10
+spondee_scu_compact,hold_slack_ns,0.015626
+spondee_scu_compact,max_delays_ns,0.667
+spondee_scu_compact,period_ns,1.1111
+spondee_scu_compact,power_mw,86.8793
+spondee_scu_compact,setup_slack_ns,0.103087
+spondee_scu_compact,synth_cells,4878
+spondee_scu_compact,timed_endpoints,9772
+spondee_scu_compact,wire_length_um,87587.6
