@@ -195,3 +195,91 @@ following table gives the faults found.
      - None in the RTL. The paths are timed against the partition budget at
        every level and corner.
      - Partition sign-off slack of ``scu_dist``
+
+
+3 Review of the Compact Derivative
+==================================
+
+The compact derivative's plan was reviewed against the requirements and its
+limits by a reviewer who had no part in it, who recomputed its budgets. The
+review found K1 to K3, each fixed in the derivative's limits or its plan. Rows
+K4 to K7 are the derivative's own risks, each answered by a run. The
+derivative's run record is ``runs/2026-12-22-compact-derivative.rst``. The
+following table gives the findings and risks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - K1
+     - The top's die is (63 + w)(26 + 4h) for banks of w x h = 8,120 um2
+       beside a 45 um distribution partition. A die of 50,400 um2 needs w of
+       174 um or more, so h is 46.4 um at most, and upright SRAMs 33.6 um tall
+       with 2 um halos leave about 4 um of rows above and below them, where
+       the first bank trial at 52% already overflowed.
+     - Medium, area
+     - The top's goal is 51,100 um2, which admits banks from 160 x 50.75 um to
+       175 x 46.4 um. The bank is 160 x 50.75 um, and upright and turned SRAMs
+       were both tried at placement and global route.
+     - Bank floorplan trials 1 to 4, with utilization, overflow and placed
+       timing, in the run record
+   * - K2
+     - At 900 MHz the top's own drop is 1.818% on VSS, worst at bank 0. The
+       same bank current through about 8 rows of crossings between the top's
+       M7 straps and the bank's M6 supply pins, in place of 10, gives about
+       2.27%, over the top's 2% share.
+     - Medium, power
+     - The derivative's shares are 2.3% at the top and 0.7% in each
+       partition, so the sum stays 3% per rail.
+     - Sign-off ``ir`` of each compact configuration; summed drop per rail of
+       ``make own-checks-compact``
+   * - K3
+     - The top's 11,353 cells allow 19 clusters at 2%. Of B0's 41 clusters,
+       15 serve cells in the channels between banks and along the die's
+       north and south edges, under the banks' clock, reset and scan pins
+       spread along their south edges, so packing the top's own logic cannot
+       alone bring the share to 2%.
+     - Low, spares
+     - The banks' clock, reset and scan pins stand at the west end of their
+       south edges, and bank halos keep every top cell out of the channels
+       between banks and the strips north and south of the column. The
+       clusters were counted again.
+     - Spare check of the compact top (share and reach)
+   * - K4
+     - Bank congestion. At 60% the bank has 21% less core than the released
+       bank, and the SRAM wall, which blocks M1 to M4 over 33.6 um, funnels
+       every east-west wire into the 6 um of rows above and below it.
+     - Medium, routing
+     - The SRAM pair stands next to the retire region, 80% of the way east,
+       so that only the retire path passes it.
+     - Bank trials at placement and global route; detailed route of
+       ``make compact`` with no router violation; sign-off ``routing`` and
+       ``drc`` of ``scu_bank_compact``
+   * - K5
+     - Pin density on the distribution partition's west edge. Its 980 west
+       pins stand on 132.8 um in place of 166 um, and its 1,016 bank pins on
+       the east edge likewise.
+     - Low, routing
+     - The pins stay on M4, at 0.131 um on the west edge and 0.127 um on the
+       east edge, one pin to every 2.7 tracks.
+     - Global route of ``scu_dist`` at placement; sign-off ``routing``,
+       ``drc`` and ``lvs`` of ``scu_dist_compact``
+   * - K6
+     - Drop at the higher density. The partitions draw about the same power on
+       a fifth less area, through fewer straps.
+     - Medium, power
+     - As K2, with the partitions' grids unchanged in pitch.
+     - Sign-off ``ir`` of each compact configuration and the summed drop per
+       rail
+   * - K7
+     - Spare reach at the top. Port buffers and their hold buffers are placed
+       at the die's pins after the clusters, so a plan made from the placed
+       cells alone left 372 cells beyond 30 um.
+     - Medium, spares
+     - The top's plan counts the die's pins with its placed cells.
+     - Spare check of the compact top, reach item

@@ -848,3 +848,137 @@ gains a sixth sink, and its latest arrival at SS rises by 1.8 ps
 six new, ten joined or left by a pin, and the two tie nets of the clusters.
 The change lies in M1 to M5 and V1 to V4. M5 carries short jogs of four
 nets, which the detailed router took outside their M2 to M4 global routes.
+
+
+12 Compact Derivative
+=====================
+
+The compact derivative is stepping B at 900 MHz in a die of 223 x 229 um, for
+a chip with less room per core. Its function, registers, pins by interface
+and edge, clocks, resets, scan chains, port budgets at the block's edge and
+constraints are those of the released block at 900 MHz with stepping B's
+register map (section 11.1), so the chip integrates it as it does the 900 MHz
+revision. Its partitions are a fifth smaller and its layout is its own, so
+its LEF, timing views, GDS and the figures of this section are its own too.
+The figures come from the derivative's sign-off runs and its run record
+(``runs/2026-12-22-compact-derivative.rst``).
+
+12.1 Outline and Pins
+---------------------
+
+The following table gives the outlines and places.
+
+=============================  ============  =====================================================
+Object                         Size (um)     Place (lower left, um)
+=============================  ============  =====================================================
+Die                            223 x 229     Origin
+``u_bank0`` to ``u_bank3``     160 x 50.75   x = 58.992, y = 174.240, 117.504, 60.768 and 4.032
+``u_dist``                     45 x 132.8    x = 3.984, y = 48.096, 10.008 um from the banks
+=============================  ============  =====================================================
+
+The pins stand on the edges of section 6, as the following table gives.
+Pins on the west and east edges are on M4 and those on the north and south
+edges on M5.
+
+=======  =====  ===============================================================
+Edge     Pins   Ports, in order
+=======  =====  ===============================================================
+West     980    ``elem_*`` and ``probe_*``, lane 0 to the north, facing the
+                distribution partition's west pins, y = 49.4 to 179.6 um
+East     456    ``ret_*``, port 0 to the north, each facing its bank's retire
+                pins
+North    123    ``axi_*``, then ``axi_clk_en`` and ``wm_*`` over the channel,
+                x = 2.0 to 57.5 um
+South    53     ``scan_*`` of the chains, ``rst_n``, ``axi_rst_n``, ``clk``,
+                ``test_mode`` and ``scan_en`` at the mouth of the channel,
+                x = 8.6 to 65.9 um
+=======  =====  ===============================================================
+
+The M7 reservation keeps 16 stripes of 4.8 um on the 14.4 um pitch, centred
+on the die, which cover 34.4% of its width. The supply pins are 15 pairs of
+M7 straps, 0.544 um wide, one pair in each gap between stripes (VDD from
+x = 10.672 to 212.272 um, VSS from 9.584 to 211.184 um), and a narrow strap of
+each net near the west and east edges.
+
+12.2 Port Budgets
+-----------------
+
+The block's port budgets are those of the 900 MHz column of section 5. Inside
+the block, the partition budgets are those of section 5.1, with one re-split:
+the distribution partition's ``probe_valid`` inputs have 60% of the period
+outside (667 ps) in place of 70%, because each enables its lane's input clock
+gate, which takes its enable about 120 ps ahead of the registers.
+
+12.3 Clock Tree
+---------------
+
+The following table gives the mean clock arrival at each level's registers,
+as the sign-off command measures it on each level alone, and the largest
+spread of arrivals at a level's port registers, against the 900 MHz revision.
+
+===============  ========================  ========================  ==================  ==================
+Level            Mean arrival SS / FF      Mean arrival SS / FF      Port skew, 900 MHz  Port skew, compact
+                 (900 MHz)                 (compact)
+===============  ========================  ========================  ==================  ==================
+``scu_bank``     199.5 / 114.9 ps          224.0 / 128.7 ps          19.1 ps             16.2 ps
+``scu_dist``     207.6 / 122.1 ps          193.1 / 113.0 ps          8.1 ps              14.1 ps
+``spondee_scu``  380.6 / 224.6 ps          331.4 / 189.1 ps          18.1 ps             13.9 ps
+===============  ========================  ========================  ==================  ==================
+
+The top's figures are over its own registers, with the partitions as views.
+The top's tree brings each partition's registers to within 8.2 ps of the
+top's own mean arrival at SS, by the flow's clock report.
+
+12.4 Supply and IR Drop
+-----------------------
+
+The derivative shares the 3% limit per rail as 2.3% at the top and 0.7% in
+each partition. The following table gives the drops, VDD / VSS, from the
+sign-off command's ``ir`` check of each configuration, and their sums.
+
+=====================  =====  =======  ==================  ==================
+Level                  Share  Limit    900 MHz             Compact
+=====================  =====  =======  ==================  ==================
+``spondee_scu``        2.3%   14.5 mV  1.742% / 1.818%     0.949% / 0.366%
+``scu_bank``           0.7%   4.4 mV   0.406% / 0.422%     0.399% / 0.447%
+``scu_dist``           0.7%   4.4 mV   0.120% / 0.120%     0.170% / 0.175%
+bank and top, summed   3%     18.9 mV  2.148% / 2.240%     1.348% / 0.813%
+=====================  =====  =======  ==================  ==================
+
+The 900 MHz figures were measured against that revision's shares of 2% and 1%.
+The worst point of the compact top's grid on VDD lies over ``u_bank0``
+(6.64 mV), and that of a compact bank at a clock buffer beside its tag SRAM
+(3.13 mV on VSS). The top's crossings from its M7 straps to a bank's M6
+supply pins number 99 via arrays a rail at ``u_bank0``, against 132 in the
+released layout, and the top's drop still came out lower than the 900 MHz
+revision's; the drops rest on the typical-only SRAM view (section 10).
+
+12.5 Spare Cells
+----------------
+
+The derivative carries B0's cluster (section 11.2), placed with the standard
+cells before the clock tree. The following table gives the inventory.
+
+=================  ========  ===============================  ======  ======  =======  ==========
+Level              Clusters  Places                           Spares  Ties    Share    Farthest
+                                                                                       cell
+=================  ========  ===============================  ======  ======  =======  ==========
+``scu_bank``       27        9 columns by 3 lines             324     27      1.11%    17.1 um
+``scu_dist``       27        3 columns by 9 lines             324     27      1.19%    15.7 um
+``spondee_scu``    24        cover from a 5 um lattice,       288     24      3.06%    26.2 um
+                             the die's pins counted
+=================  ========  ===============================  ======  ======  =======  ==========
+
+The share counts the spares without their tie cells against the level's
+other cells in the final layout (29,193, 27,205 and 9,417). The partitions
+meet the 1% to 2% share and the 30 um reach. The top meets the reach, and its
+share of 3.06% is an open item: its cells lie in five strips
+that the partitions hold more than 60 um apart, which need 22 clusters or more
+at 30 um, where 2% allows 15.
+
+12.6 Hand-Off Views
+-------------------
+
+``make handoff`` gathers the derivative in ``build/handoff/compact`` as it does
+the other revisions (section 9), with the constraints of
+``constraints/compact`` and the derivative's settings.

@@ -897,3 +897,141 @@ is reached only with a limit of one cycle and is left to the testbench. Its
 liveness is not proved, because the liveness pass did not end within five
 minutes. Both start from reset only, and every compare is modulo the sequence
 space, so the results do not depend on where the numbers wrap.
+
+
+17 Compact Derivative
+=====================
+
+The compact derivative carries stepping B's function to a chip with less room
+per core. Its RTL, its partitions' synthesized netlists and its top's synthesis
+are those of stepping B, and its pins are those of the released block, by
+interface and edge. Its partitions are a fifth smaller, so its floorplan and
+layout are made anew from the synthesized netlists with the flow of the
+released revisions, driven by the derivative's own settings
+(``flow/LEVEL/compact.tcl``), and its constraints are in
+``constraints/compact``.
+
+17.1 Targets
+------------
+
+Every target of sections 14 and 15 holds for the derivative at 900 MHz, with
+the exceptions in the following table.
+
+=============================  ==========================  ==========================
+Target                         Released revisions          Compact derivative
+=============================  ==========================  ==========================
+Bank outline                   10,150 um2                  8,120 um2 at most
+Distribution outline           7,470 um2                   5,976 um2 at most
+Die                            61,404 um2                  51,100 um2 at most
+Starting utilization           48% bank, 50% distribution  About 60% bank, 62%
+                                                           distribution
+Static IR drop share           2% top, 1% each partition   2.3% top, 0.7% each
+                                                           partition
+Spare cells                    Added in B0 after routing   Placed with the standard
+                                                           cells, before the tree
+=============================  ==========================  ==========================
+
+The drop limit stays at 3% per rail, summed over the levels. The compact banks
+draw the same current through fewer crossings between the top's M7 straps and
+their M6 supply pins, so the top takes a larger share. The spare clusters are
+those of B0 (section 11.2 of the integration notes), and every standard cell of
+each level must lie within 30 um of a cluster, with the spares at 1% to 2% of
+the level's cells.
+
+The distribution partition's ``probe_valid`` inputs have 60% of the period
+outside in place of 70% (section 17.5).
+
+17.2 Outlines
+-------------
+
+The following table gives the outlines. Utilization counts cells, tap cells and
+SRAMs against the core, as in section 14.2.
+
+=============================  ============  ============  =============  =============
+Object                         Size (um)     Area (um2)    At floorplan   After placing
+=============================  ============  ============  =============  =============
+Die                            223 x 229     51,067        77.9% (1)      78.0% (1)
+``u_bank0`` to ``u_bank3``     160 x 50.75   8,120         60.3%          63.3%
+``u_dist``                     45 x 132.8    5,976         62.6%          66.1%
+=============================  ============  ============  =============  =============
+
+(1) With the partitions counted whole, as the top's floorplan check counts them.
+
+The sizes follow from the synthesized areas, the SRAMs and the column of banks:
+
+- A bank holds 4,144 um2 of scan-swapped cells, 562 um2 of SRAMs and 27 um2 of
+  tap cells, which need 4,733 / 0.60 = 7,889 um2 of core at 60%.
+- The top's die is (4 + 45 + 10 + w + 4) x (4 + 4h + 3 x 6 + 4) for banks of
+  w x h beside a 45 um distribution partition with the released channels and
+  edge margins. At w x h = 8,120 um2 the 51,100 um2 die admits banks from
+  160 x 50.75 um to 175 x 46.4 um. The bank is 160 um wide, the narrowest that
+  the die admits, because the 33.6 um tall SRAMs then leave about 6 um of rows
+  above and below them, against 4 um at 46.4 um, and the die is nearest square
+  (223 x 229 um).
+- The distribution partition stays 45 um wide, facing the load-store unit, and
+  takes the rest of its goal in height, 5,976 / 45 = 132.8 um. It holds
+  3,614 um2 of cells and taps, 62.6% of its core.
+- The distribution partition is centred north to south, which leaves 44 um of
+  rows at each end for the top's own logic.
+
+17.3 Bank Interior
+------------------
+
+Four floorplans of the bank were placed and routed globally before the clock
+tree, as the derivative's run record gives. In the chosen one the two SRAMs
+stand upright in R0, pins facing west, with the 10 um channel between them as
+in the released bank, but centred 80% of the way east in place of two thirds.
+The SRAMs block M1 to M4 over their full height, so east-west wires pass them
+only in the 6 um of rows above and below them or on M5 and M6. With the pair
+next to the retire region, most of the entry logic lies west of the SRAMs and
+only the retire path passes them, and the global routes' overflow at placement
+fell from 428 gcell edges (SRAMs two thirds of the way east) to 44. East of the
+pair there are 16 um of rows, more than the 14 um that takes a tap, of which the
+retire region takes the 5 um next to the east edge. SRAMs turned on their side
+(R90 north, R270 south) left a band of rows 30 um high between them, which every
+east-west wire had to pass, and overflowed by 398 edges.
+
+The bank's clock, reset, test and scan pins stand together at the west end of
+its south edge, 0.48 um apart from 1 um, on M5. The top reaches them from the
+channel between the partitions.
+
+17.4 Pins
+---------
+
+The edges and orders of the pins are those of section 14.4. The distribution
+partition's 980 west pins lie on its 132.8 um west edge in four groups of 245,
+one for each lane with its probe port, each group over 32.1 um of its quarter of
+the edge. They are on M4 at a pitch of 0.131 um, one pin to every 2.7 tracks
+of M4's 48 nm pitch. The 1,016 pins of the four bank interfaces on its east
+edge are on M4 at 0.127 um.
+
+17.5 Top Floorplan
+------------------
+
+The top's own logic is placed as in section 14.2, in regions north and south of
+the distribution partition and with each ring stop beside its bank, and the
+ring stops' flops keep their places from inside their regions while the
+placement around them is repaired. Each bank carries a placement halo across
+half of each channel beside it and up to the core's edge at the ends of the
+column, so that no row is left in the channels between banks or along the die's
+north and south edges over the column. No top cell is placed there, and the
+nets to the banks' clock, reset and scan pins leave from the channel between
+the partitions.
+
+The distribution partition's ``probe_valid`` input enables the probe's input
+clock gate of its lane, which sits near the root of the tree and takes its
+enable about 120 ps ahead of the registers. At 900 MHz in the compact partition
+this path missed by 13 ps after routing. The top delivers these pins well
+within its share, so the partition's budget for them is re-split to 60% of
+the period outside (667 ps), once, in ``constraints/compact``.
+
+17.6 Spare Cells
+----------------
+
+The clusters are placed on the legal placement of each level, before the clock
+tree, and the legalizer makes room for them. A bank takes a grid of 9 columns by
+3 rows and the distribution partition a grid of 3 by 9. At the top they take
+the fewest points of a 5 um lattice on its rows that bring every placed cell,
+and every pin of the die, within 26 um. The die's pins are counted because the
+port buffers and their hold buffers are placed beside them after the
+clusters, and 4 um are left for the spread of a cluster's cells.

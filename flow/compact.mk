@@ -174,7 +174,8 @@ compact-trials: $(foreach trial,$(COMPACT_TRIALS),compact-trial-$(trial)-place-s
 
 # ---------------------------------------------------------------- pictures
 # Small pictures of the derivative's final layouts for the run records
-COMPACT_PICTURES := $(foreach level,$(FLOW_LEVELS) $(TOP_LEVEL),runs/images/compact_$(level).png)
+COMPACT_PICTURES := $(foreach level,$(FLOW_LEVELS) $(TOP_LEVEL),runs/images/compact_$(level).png) \
+                    $(foreach trial,1 2 3 4,runs/images/compact_bank_trial_$(trial).png)
 
 compact-pictures: $(COMPACT_PICTURES)
 
@@ -184,6 +185,17 @@ runs/images/compact_$(1).png: $(COMPACT_ECO)/$(1)/final/$(1).def flow/lib/pictur
 	  $(OPENROAD_RUN) flow/lib/picture.tcl > $(COMPACT_ECO)/$(1)/picture.log 2>&1
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call compact_picture,$(level))))
+
+# The bank's floorplan trials at legal placement, trial 3 being the chosen one.
+# At this size the viewer leaves out the cells, which are under a pixel high,
+# and shows the outline, the SRAMs, their halos and the retire region.
+define compact_trial_picture
+runs/images/compact_bank_trial_$(1).png: $(2)/4_place.def flow/lib/picture.tcl
+	LEVEL=scu_bank VARIANT=compact DEF=$$< IMAGE=$$@ IMAGE_PIXELS=480 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_RUN) flow/lib/picture.tcl > $(2)/trial_picture.log 2>&1
+endef
+$(foreach trial,$(COMPACT_TRIALS),$(eval $(call compact_trial_picture,$(trial),$(COMPACT_BUILD)/trial_$(trial)/scu_bank)))
+$(eval $(call compact_trial_picture,3,$(COMPACT_BUILD)/scu_bank))
 
 runs/images/compact_$(TOP_LEVEL).png: $(COMPACT_TOP_ECO)/final/$(TOP_LEVEL).def flow/lib/top_picture.tcl $(COMPACT_TOP_VIEWS)
 	LEVEL=$(TOP_LEVEL) VARIANT=compact DEF=$< IMAGE=$@ IMAGE_PIXELS=480 PARTITION_BUILD=$(COMPACT_ECO) \

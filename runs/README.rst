@@ -88,6 +88,15 @@ release 1.2, B0              3e9d43a    scu_bank     sign-off     +27.3 ps    0 
 release 1.2, B0              3e9d43a    scu_dist     sign-off     +16.5 ps    0          +7.6 ps   0        0 / 4,175     2026-12-21-release-1.2.rst
 release 1.2, B0              3e9d43a    spondee_scu  sign-off     +26.8 ps    0          +11.5 ps  0        0 / 1,389     2026-12-21-release-1.2.rst
 release 1.2, B1              3e9d43a    spondee_scu  sign-off     +26.7 ps    0          +11.5 ps  0        0 / 1,389     2026-12-21-release-1.2.rst
+compact bank trial 1         c95c330    scu_bank     placement    +43.8 ps    0          n/a       428      4,336 um2     2026-12-22-compact-derivative.rst
+compact bank trial 2         c95c330    scu_bank     placement    -12.4 ps    -44 ps     n/a       398      4,351 um2     2026-12-22-compact-derivative.rst
+compact bank trial 3         c95c330    scu_bank     placement    -17.7 ps    -102 ps    n/a       44       4,376 um2     2026-12-22-compact-derivative.rst
+compact bank trial 4         c95c330    scu_bank     placement    +2.2 ps     0          n/a       66       4,329 um2     2026-12-22-compact-derivative.rst
+compact derivative           c95c330    scu_dist     placement    +26.4 ps    0          n/a       4        3,779 um2     2026-12-22-compact-derivative.rst
+compact derivative           14202f7    spondee_scu  placement    +164.7 ps   0          n/a       0        843 um2       2026-12-22-compact-derivative.rst
+compact derivative           0e973f8    scu_bank     sign-off     +63.7 ps    0          +9.95 ps  0        0 / 4,648     2026-12-22-compact-derivative.rst
+compact derivative           0e973f8    scu_dist     sign-off     +21.8 ps    0          +10.4 ps  0        0 / 4,131     2026-12-22-compact-derivative.rst
+compact derivative           0e973f8    spondee_scu  sign-off     +103.1 ps   0          +15.6 ps  0        0 / 1,102     2026-12-22-compact-derivative.rst
 ===========================  =========  ===========  ===========  ==========  =========  ========  =======  ============  ==========================================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of

@@ -11,7 +11,8 @@ The block is built in ASAP7 as three levels: the top `spondee_scu`, four `scu_ba
 `fakeregfile_128x64` SRAMs each, and one `scu_dist` partition. It is signed off at 870 MHz (SS, 0.63 V,
 100 C); a timing ECO raises it to 900 MHz, and a 1.0 GHz grade is made from the routed 900 MHz layouts in the
 same floorplan. Stepping B adds spare cells to the grade (B0) and then changes the AXI4-Lite write response in
-metal alone (B1).
+metal alone (B1). A compact derivative carries stepping B at 900 MHz in partitions a fifth smaller, with a
+floorplan and layout of its own (223 x 229 um).
 
 ![Routed top level](runs/images/spondee_scu.png)
 
@@ -75,6 +76,16 @@ view, so those figures are estimates.
 | Coverage | 90% of lines and branches | 100% and 100% at every level | sign-off `coverage` | met |
 | Mutants | 26 of 30, and 14 of 20 in control | 27 of 30 and 20 of 20 in control in every bank and top configuration, B1's stepping B draw included; distribution 27 and 19 in the base, 28 and 19 at 900 MHz, 28 and 20 in the grade and B0, where the command proved survivor 5 (and in the grade and B0 the control draw's survivor 97) equal within its 20 s proof limit and drew others (`runs/2026-12-21-release-1.2.rst`) | sign-off `mutants` of all thirteen configurations | met |
 
+| Compact derivative, outline | bank at most 8,120 um2, distribution 5,976 um2, top 51,100 um2 | 160 x 50.75 um (8,120 um2), 45 x 132.8 um (5,976 um2), 223 x 229 um (51,067 um2) | sign-off `goals` of the `_compact` configurations (`runs/2026-12-22-compact-derivative.rst`) | met |
+| Compact derivative, starting utilization | about 60% bank, 62% distribution | 60.3%, 62.6%; 63.3% and 66.1% after placement | `make own-checks-compact`; run record | met |
+| Compact derivative, bank congestion | no overflow at detailed routing | 44 gcell edges at placement (428 with the released SRAM places, 398 with the SRAMs turned); detailed route with no violation | bank trials in the run record; sign-off `routing`, `drc` | met |
+| Compact derivative, timing | 900 MHz at SS, hold at FF, every level, both modes | bank +63.7/+9.95 ps, distribution +21.8/+10.4 ps, top +103.1/+15.6 ps; the distribution's `probe_valid` budget re-split to 60% outside; flat +62.5 ps setup, +9.9 ps hold at FF | sign-off `slack` of the `_compact` configurations, recorded runs at commit 0e973f8; `make own-checks-compact` | met |
+| Compact derivative, ECO rounds | counted | bank 0, distribution 39 (0.14%, threshold swaps), top 104 (1.08%, 90 hold buffers) | ECO round logs; sign-off `frozen` (distribution, top) | met |
+| Compact derivative, static IR drop | at most 3% per rail: top 2.3%, each partition 0.7% | bank 0.399%/0.447%, distribution 0.170%/0.175%, top 0.949%/0.366% (VDD/VSS); worst sum 1.348% | sign-off `ir`; `make own-checks-compact` | met |
+| Compact derivative, spare cells | 1% to 2% of each level's cells; every cell within 30 um, clusters placed before the tree | bank 1.11% (17.1 um), distribution 1.19% (15.7 um), top 3.06% (26.2 um) | `make spares-compact` | partitions met; top share open (`signoff/pending`) |
+| Compact derivative, clock tree | no target; handed to integration | top 324.0 ps at SS, 184.4 ps at FF; the means of the top and its partitions within 8.2 ps (SS) and 8.1 ps (FF), against 33.4 and 24.6 ps in the 900 MHz revision | top clock report of its ECO round (`doc/integration.rst` section 12.3) | reported |
+| Compact derivative, power | no target; reported | bank 20.08 mW, distribution 4.39 mW, top with its partitions 86.88 mW (TT, workload) | sign-off `power` of the recorded runs | estimate |
+| Compact derivative, standalone constraints | within 1 ps of the source constraints | 12 rows within 0.001 ps | `make check-handoff-sdc` | met |
 
 **Hold figures.** Every hold figure of this README is the sign-off command's, timed on its own extraction with
 via resistance and with every clock gate passing the clock. Release 1.1's standalone scan-shift constraints were
@@ -111,6 +122,32 @@ changed nets. Its sign-off holds every cell and the fill in place (`base_layers`
 unchanged, so the change lies in M1 to M5 and V1 to V4. `doc/integration.rst` section 11 gives the spares of
 each level, those left after B1, the register map of both steppings and how to make the next metal change.
 The run records are `runs/2026-12-21-stepping-b0.rst` and `runs/2026-12-21-stepping-b1.rst`.
+
+## Compact derivative
+
+The compact derivative is stepping B at 900 MHz for a chip with less room per core: the same function, final
+targets and pins by interface, with partitions a fifth smaller (bank 160 x 50.75 um, distribution 45 x 132.8 um)
+and a die of 223 x 229 um. It is a new floorplan and layout from release 1.2's synthesized partition netlists and
+stepping B's top synthesis, made by the same flow scripts driven by its own settings (`flow/LEVEL/compact.tcl`,
+`make compact`) and constraints (`constraints/compact`). Each level's routed database then takes one round of the
+timing ECO script. The spare clusters of B0 are placed with the standard cells before the clock tree. The bank's
+SRAM pair stands next to its retire region, 80% of the way east, chosen from four floorplans tried at placement
+and global route; the banks' clock, reset and scan pins stand at the west end of their south edges, and bank
+halos keep the top's cells out of the channels between banks. The derivative's specification is
+`doc/specification.rst` section 17, its integration notes `doc/integration.rst` section 12, its review rows K1 to
+K7 in `doc/design_review.rst`, and its run record `runs/2026-12-22-compact-derivative.rst` with a picture of each
+level (`runs/images/compact_*.png`).
+
+**State.** In the main build, the sign-off command gave SIGNOFF PASS on `scu_bank_compact`, `scu_dist_compact`
+and `spondee_scu_compact` in their recorded runs (commit 0e973f8), and `make own-checks-compact` passed every
+item but the top's spare share. The derivative is not yet released: release 1.3 waits for its release run from a
+fresh clone, which `make signoff` now makes on all sixteen configurations, with the five layouts of release 1.2
+compared with their hashes (`runs/release-1.2.sha256`).
+
+**Open.** The compact top's spares are 3.06% of its other cells against the 2% bound
+(`spares/spondee_scu_compact_share` in `signoff/pending`): its cells lie in five strips that the partitions hold
+more than 60 um apart, and 24 clusters are the fewest that bring every cell within 30 um, where 2% allows 15. The
+top's own drop differs between VDD (0.949%) and VSS (0.366%), and the cause was not traced.
 
 ## Release 1.2
 
@@ -246,8 +283,8 @@ records are `runs/2026-12-21-grade-1000-*.rst`, and `runs/images/spondee_scu_100
 | `rtl/` | SystemVerilog RTL, one module per file: `common/` wrappers and package, `bank/`, `dist/`, `top/` |
 | `model/` | reference model (`ref/`), SRAM simulation model (`macro/`), Murphi protocol models (`murphi/`) |
 | `tb/` | self-checking top-level testbench and its runs |
-| `constraints/` | SDC of each level and mode (`func`, `shift`); the 900 MHz revision's in `eco/`, the 1.0 GHz grade's in `1000/`, which stepping B also reads |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and views, per level and shared (`lib/`) |
+| `constraints/` | SDC of each level and mode (`func`, `shift`); the 900 MHz revision's in `eco/`, the 1.0 GHz grade's in `1000/`, which stepping B also reads, and the compact derivative's in `compact/` |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and views, per level and shared (`lib/`); the compact derivative's settings in `LEVEL/compact.tcl` |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks: floorplan and scan targets, scan shift and four-state simulation, flat timing, SLVT share and summed IR drop, and the CI script |
 | `signoff/` | sign-off configuration and limits of each level, and the list of open items (`pending`) |
@@ -265,12 +302,13 @@ ASAP7 platform from `$FLOW_HOME/platforms/asap7`. `make help` lists the targets.
 | `make ci` | what CI runs on every landing: sign-off function checks and mutants of every level, the partitions through placement with the floorplan check, equivalence of the placed bank, early constraint checks |
 | `make model` | both Murphi models (outside CI; needs the Debian package `rumur`) |
 | `make gds views gds-spondee_scu views-spondee_scu` | every level to GDS, and the LEF and Liberty views of every level |
-| `make signoff` | the three revisions and stepping B from their sources to GDS, a comparison of the released layouts with release 1.1's hashes, then the sign-off command with its release bars on all thirteen configurations, then the own checks of each revision (`RECORD=--record` writes `runs/signoff.csv`) |
+| `make signoff` | the three revisions, stepping B and the compact derivative from their sources to GDS, a comparison of the five released layouts with release 1.2's hashes, then the sign-off command with its release bars on all sixteen configurations, then the own checks of each revision (`RECORD=--record` writes `runs/signoff.csv`) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, source and standalone SDC of every level and revision in `build/handoff/` |
 | `make handoff-sdc`, `make check-handoff-sdc` | the standalone constraints of every level, revision, mode and corner, and their comparison with the source constraints (`build/handoff-sdc/compare.txt`) |
 | `make eco`, `make eco-spondee_scu` | the 900 MHz timing ECO rounds on the routed base layouts, with their GDS and views in `build/eco/` |
 | `make grade` | the 1.0 GHz grade's rounds on the routed 900 MHz layouts, with their GDS and views in `build/1000/`; `make grade-before`, `grade-after` and `grade-slews` give its timing by path class and the top's slowest transitions |
 | `make b0`, `make synth-b`, `make b1` | stepping B: spare cells on the grade's layouts (`build/b0/`), synthesis of stepping B's RTL, and the metal-only change on B0's top (`build/b1/`); `make spares` checks the spares and `make spare-table` writes `doc/spare_clusters.rst` |
-| `make own-checks`, `make own-checks-eco`, `make own-checks-1000`, `make own-checks-b0`, `make own-checks-b1` | scan shift simulation of every chain, four-state simulation, flat timing across the hierarchy, SLVT share, floorplan utilization and summed IR drop, for the base, the ECO revision, the grade and both layouts of stepping B (with the spare check in B0) |
+| `make compact` | the compact derivative: every level's flow with the derivative's settings, its ECO rounds, GDS and views in `build/compact/`; `make compact-trials` places the bank's floorplan trials, `make compact-pictures` writes the run record's pictures, `make spares-compact` checks its spares |
+| `make own-checks`, `make own-checks-eco`, `make own-checks-1000`, `make own-checks-b0`, `make own-checks-b1`, `make own-checks-compact` | scan shift simulation of every chain, four-state simulation, flat timing across the hierarchy, SLVT share, floorplan utilization and summed IR drop, for the base, the ECO revision, the grade, both layouts of stepping B (with the spare check in B0) and the compact derivative (with its spare and floorplan checks) |
 
 `build/` holds every result and is never committed.
