@@ -948,10 +948,10 @@ bank and top, summed   3%     18.9 mV  2.148% / 2.240%     1.348% / 0.813%
 The 900 MHz figures were measured against that revision's shares of 2% and 1%.
 The worst point of the compact top's grid on VDD lies over ``u_bank0``
 (6.64 mV), and that of a compact bank at a clock buffer beside its tag SRAM
-(3.13 mV on VSS). The top's crossings from its M7 straps to a bank's M6
-supply pins number 99 via arrays a rail at ``u_bank0``, against 132 in the
-released layout, and the top's drop still came out lower than the 900 MHz
-revision's; the drops rest on the typical-only SRAM view (section 10).
+(3.13 mV on VSS). At the 5.4 um pitch of its M6 supply pins, a
+50.75 um bank holds ten VSS straps and nine VDD straps, and the top joins them
+at ``u_bank0`` through 110 and 99 via arrays, against 132 for each rail in the
+released bank. The drops rest on the typical-only SRAM view (section 10).
 
 12.5 Spare Cells
 ----------------

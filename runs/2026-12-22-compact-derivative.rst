@@ -275,8 +275,12 @@ stage to the allocator, with its cells closer together. The
 top's tree is 47 ps shorter at SS, since the die is smaller, and it balances
 the partitions and its own registers within 8.2 ps of one another, against
 33.4 ps in the released top. The top's own drop fell to 0.949% on VDD although a bank
-now has 99 via arrays a rail under the top's M7 straps, against 132; the
-cause of the asymmetry between VDD and VSS (0.366%) was not traced.
+now meets the top's M7 straps through fewer via arrays: at the 5.4 um pitch
+of its M6 supply pins, a 50.75 um bank holds ten VSS straps and nine VDD
+straps, and the top joins them at ``u_bank0`` through 110 and 99 arrays,
+against 132 for each rail in the released bank. That accounts for part of the
+difference between the top's VDD and VSS drops (0.949% and 0.366%); the rest
+was not traced.
 
 7 Own Checks and Hand-Off
 =========================
@@ -301,5 +305,5 @@ source constraints within 0.001 ps, and their bad case failed by 5.000 ps.
 - The top's spare share, 3.06% against 2% (section 3), in
   ``signoff/pending`` as ``spares/spondee_scu_compact_share``.
 - The SRAM figures rest on the kit's typical-only view.
-- The top's drop on VDD and VSS differ by a factor of 2.6, and its cause was
-  not traced.
+- The top's drops on VDD and VSS differ by a factor of 2.6. A bank's nine VDD
+  and ten VSS supply straps explain part of it; the rest was not traced.

@@ -147,7 +147,8 @@ compared with their hashes (`runs/release-1.2.sha256`).
 **Open.** The compact top's spares are 3.06% of its other cells against the 2% bound
 (`spares/spondee_scu_compact_share` in `signoff/pending`): its cells lie in five strips that the partitions hold
 more than 60 um apart, and 24 clusters are the fewest that bring every cell within 30 um, where 2% allows 15. The
-top's own drop differs between VDD (0.949%) and VSS (0.366%), and the cause was not traced.
+top's own drop differs between VDD (0.949%) and VSS (0.366%); a bank's nine VDD and ten VSS supply straps explain
+part of it, and the rest was not traced.
 
 ## Release 1.2
 
