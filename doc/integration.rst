@@ -900,6 +900,14 @@ M7 straps, 0.544 um wide, one pair in each gap between stripes (VDD from
 x = 10.672 to 212.272 um, VSS from 9.584 to 211.184 um), and a narrow strap of
 each net near the west and east edges.
 
+The scan chains are those of section 4, with the partitions' chains as in
+the released block: four of 1,717 flops in each bank and 1,337, 1,337, 1,337
+and 1,336 in the distribution partition. The derivative's top stitches its
+1,157 flops by place, so its chains 20 to 23 hold 290, 289, 289 and 289
+flops, chain 20 with stepping B's ``b_fail`` register reads true and the
+others read inverted. The chip's patterns for chains 20 to 23 are therefore
+the derivative's own, not B1's.
+
 12.2 Port Budgets
 -----------------
 

@@ -282,22 +282,40 @@ against 132 for each rail in the released bank. That accounts for part of the
 difference between the top's VDD and VSS drops (0.949% and 0.366%); the rest
 was not traced.
 
-7 Own Checks and Hand-Off
-=========================
+7 Release Bars, Own Checks and CI
+=================================
 
-``make own-checks-compact`` ran at 04:31, on the partitions' first sign-off
-runs and the top's run of 04:08. It passed the scan shift of every chain
-(bank 6,868 flops, distribution 5,347, the top with its partitions 33,976 on
-24 chains, with 318 spare flops on no chain), the four-state simulation of the
-RTL and of the netlists, flat timing in both modes at SS and FF (functional
-setup +62.5 ps and hold +31.4 ps at SS, hold +9.9 ps at FF), the SLVT share
-(0.03%), the starting utilization (60.3% and 62.6%), the summed drop per rail
-(worst 1.348%, bank VDD), the placed floorplans (channels 10.01 um, M7
-reserved over 34.4% of the width) and the spares but the top's share, which
-failed at 3.06% and is now listed in ``signoff/pending``. ``make
-own-checks-compact-bad`` failed every bad case on its named item. The
-standalone hand-off constraints of the derivative (12 rows) agreed with the
-source constraints within 0.001 ps, and their bad case failed by 5.000 ps.
+With the records written, the sign-off command ran again on the three
+configurations with ``--release``, at commit 1af1966 in the main build: the
+partitions side by side from 05:04 to 05:19 UTC, the top from 05:19 to 05:32.
+
+::
+
+   SIGNOFF PASS scu_bank_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS scu_dist_compact: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS spondee_scu_compact: 32 passed; not applicable: antenna, rebuilt
+
+``make own-checks-compact`` then passed (05:33). The scan shift simulation
+shifted every chain end to end: four of 1,717 flops in a bank, 1,337, 1,337,
+1,337 and 1,336 in the distribution partition, and at the top chains 20 to 23
+of 290, 289, 289 and 289 flops, 33,976 in all, with the 318 spare flops on no
+chain. The top stitches its own flops by place, so its chain 20 holds stepping
+B's ``b_fail`` register and reads true, and chains 21 to 23 read inverted. The
+four-state simulation of the RTL and of the netlists had every control output
+known from core edge 8 of reset. Flat timing across the hierarchy passed in
+both modes at SS and FF: setup +62.5 ps at SS, hold +31.4 ps at SS and +9.9 ps
+at FF in both modes. The SLVT share is 0.03% (39 of 155,461 cells), the
+starting utilization 60.3% and 62.6%, and the worst summed drop 1.348% (bank
+and top, VDD). The placed floorplans passed at every level, with the channels
+at 10.01 um and the M7 reservation over 34.4% of the width. The spare check
+passed but for the top's share, which is open (3.06%, ``signoff/pending``).
+``make own-checks-compact-bad`` failed every bad case on its named item.
+
+The standalone hand-off constraints of the derivative (12 rows of level,
+mode and corner) agreed with the source constraints within 0.001 ps, and
+their bad case failed by 5.000 ps. CI (``.ci/run``) passed on a fresh clone
+of commit 300bdd3 with an empty home folder, 14 steps and none failed, among
+them the compact partitions' placement and floorplan check.
 
 8 Open
 ======

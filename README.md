@@ -79,12 +79,13 @@ view, so those figures are estimates.
 | Compact derivative, outline | bank at most 8,120 um2, distribution 5,976 um2, top 51,100 um2 | 160 x 50.75 um (8,120 um2), 45 x 132.8 um (5,976 um2), 223 x 229 um (51,067 um2) | sign-off `goals` of the `_compact` configurations (`runs/2026-12-22-compact-derivative.rst`) | met |
 | Compact derivative, starting utilization | about 60% bank, 62% distribution | 60.3%, 62.6%; 63.3% and 66.1% after placement | `make own-checks-compact`; run record | met |
 | Compact derivative, bank congestion | no overflow at detailed routing | 44 gcell edges at placement (428 with the released SRAM places, 398 with the SRAMs turned); detailed route with no violation | bank trials in the run record; sign-off `routing`, `drc` | met |
-| Compact derivative, timing | 900 MHz at SS, hold at FF, every level, both modes | bank +63.7/+9.95 ps, distribution +21.8/+10.4 ps, top +103.1/+15.6 ps; the distribution's `probe_valid` budget re-split to 60% outside; flat +62.5 ps setup, +9.9 ps hold at FF | sign-off `slack` of the `_compact` configurations, recorded runs at commit 0e973f8; `make own-checks-compact` | met |
+| Compact derivative, timing | 900 MHz at SS, hold at FF, every level, both modes | bank +63.7/+9.95 ps, distribution +21.8/+10.4 ps, top +103.1/+15.6 ps; the distribution's `probe_valid` budget re-split to 60% outside; flat +62.5 ps setup, +9.9 ps hold at FF | sign-off `slack` of the `_compact` configurations, recorded runs at commit 0e973f8 and `--release` at 1af1966; `make own-checks-compact` | met |
 | Compact derivative, ECO rounds | counted | bank 0, distribution 39 (0.14%, threshold swaps), top 104 (1.08%, 90 hold buffers) | ECO round logs; sign-off `frozen` (distribution, top) | met |
 | Compact derivative, static IR drop | at most 3% per rail: top 2.3%, each partition 0.7% | bank 0.399%/0.447%, distribution 0.170%/0.175%, top 0.949%/0.366% (VDD/VSS); worst sum 1.348% | sign-off `ir`; `make own-checks-compact` | met |
 | Compact derivative, spare cells | 1% to 2% of each level's cells; every cell within 30 um, clusters placed before the tree | bank 1.11% (17.1 um), distribution 1.19% (15.7 um), top 3.06% (26.2 um) | `make spares-compact` | partitions met; top share open (`signoff/pending`) |
 | Compact derivative, clock tree | no target; handed to integration | top 324.0 ps at SS, 184.4 ps at FF; the means of the top and its partitions within 8.2 ps (SS) and 8.1 ps (FF), against 33.4 and 24.6 ps in the 900 MHz revision | top clock report of its ECO round (`doc/integration.rst` section 12.3) | reported |
 | Compact derivative, power | no target; reported | bank 20.08 mW, distribution 4.39 mW, top with its partitions 86.88 mW (TT, workload) | sign-off `power` of the recorded runs | estimate |
+| Compact derivative, scan and four-state | every flop on a chain, 24 chains; no control output unknown after reset | 33,976 scan flops on 24 chains, each shifted end to end, the top's chains 20 to 23 stitched by place (290, 289, 289, 289); 318 spare flops on no chain; every control output known from edge 8 of reset | `make own-checks-compact` | met |
 | Compact derivative, standalone constraints | within 1 ps of the source constraints | 12 rows within 0.001 ps | `make check-handoff-sdc` | met |
 
 **Hold figures.** Every hold figure of this README is the sign-off command's, timed on its own extraction with
@@ -138,11 +139,13 @@ halos keep the top's cells out of the channels between banks. The derivative's s
 K7 in `doc/design_review.rst`, and its run record `runs/2026-12-22-compact-derivative.rst` with a picture of each
 level (`runs/images/compact_*.png`).
 
-**State.** In the main build, the sign-off command gave SIGNOFF PASS on `scu_bank_compact`, `scu_dist_compact`
-and `spondee_scu_compact` in their recorded runs (commit 0e973f8), and `make own-checks-compact` passed every
-item but the top's spare share. The derivative is not yet released: release 1.3 waits for its release run from a
-fresh clone, which `make signoff` now makes on all sixteen configurations, with the five layouts of release 1.2
-compared with their hashes (`runs/release-1.2.sha256`).
+**State.** In the main build the sign-off command gave SIGNOFF PASS on `scu_bank_compact`, `scu_dist_compact` and
+`spondee_scu_compact`, in their recorded runs (commit 0e973f8) and again with the release bars (`--release`, commit
+1af1966), and `make own-checks-compact` passed with the top's spare share open. CI passed on a fresh clone of commit
+300bdd3. The derivative is not yet released: release 1.3 waits for its release run from a fresh clone, which
+`make signoff` now makes on all sixteen configurations, with the five layouts of release 1.2 compared with their
+hashes (`runs/release-1.2.sha256`). The derivative's top stitches its own scan chains 20 to 23 by place, so the
+chip's patterns for them are its own (`doc/integration.rst` section 12.1).
 
 **Open.** The compact top's spares are 3.06% of its other cells against the 2% bound
 (`spares/spondee_scu_compact_share` in `signoff/pending`): its cells lie in five strips that the partitions hold
