@@ -475,10 +475,11 @@ includes these. The drops rest on that estimate (section 10).
 ``make handoff`` builds the views of every level of the five layouts and
 gathers each level's into ``build/handoff/REVISION/LEVEL/``, where REVISION is
 ``base`` for the 870 MHz base, ``900`` for the 900 MHz ECO revision,
-``1000`` for the 1.0 GHz grade, and ``b0`` and ``b1`` for stepping B. They are
-built from ``build/LEVEL/``, ``build/eco/LEVEL/``, ``build/1000/LEVEL/`` and
-``build/b0/LEVEL/``, with B1's top from ``build/b1/spondee_scu/`` among B0's
-partitions. The SPEF files come from the sign-off runs, so ``make handoff``
+``1000`` for the 1.0 GHz grade, ``b0`` and ``b1`` for stepping B, and
+``compact`` for the compact derivative (section 12). They are built from
+``build/LEVEL/``, ``build/eco/LEVEL/``, ``build/1000/LEVEL/``,
+``build/b0/LEVEL/`` and ``build/compact/eco/LEVEL/``, with B1's top from
+``build/b1/spondee_scu/`` among B0's partitions. The SPEF files come from the sign-off runs, so ``make handoff``
 follows ``make signoff``. The following table gives the
 files of one level, with paths under its folder. The partitions' folders are
 handed off with the top's.
@@ -524,6 +525,12 @@ Spare scripts            b0        ``spares.tcl``, ``spare_sites.py``,       The
                                    ``stepping_b.mk``                         ``build/handoff/b0/scripts/``
 Metal change scripts     b1        ``metal_eco.tcl``, ``b1_slverr.tcl``,     The metal-only stage and the settings of B1's
                                    ``stepping_b.mk``                         change, in ``build/handoff/b1/scripts/``
+Source constraints       compact   ``constraints/compact/LEVEL.sdc``,        The 900 MHz period, set before the base files
+                                   ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``,  are read, and the distribution's re-split
+                                   ``scu_dist_ports.sdc``                    ``probe_valid`` budget (section 12.2)
+Derivative settings      compact   ``compact.mk``, ``LEVEL_compact.tcl``,    The derivative's flow settings and its spare
+                                   ``spare_cluster.tcl``,                    placement, in
+                                   ``spare_sites.py``                        ``build/handoff/compact/scripts/``
 =======================  ========  ========================================  ==============================================
 
 9.1 Standalone Constraints
