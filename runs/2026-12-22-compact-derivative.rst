@@ -315,7 +315,11 @@ The standalone hand-off constraints of the derivative (12 rows of level,
 mode and corner) agreed with the source constraints within 0.001 ps, and
 their bad case failed by 5.000 ps. CI (``.ci/run``) passed on a fresh clone
 of commit 300bdd3 with an empty home folder, 14 steps and none failed, among
-them the compact partitions' placement and floorplan check.
+them the compact partitions' placement and floorplan check. ``make compact``
+in a fresh clone of commit e0cf4f7 with an empty build folder synthesized the
+partitions and stepping B's top and built the derivative in 3 min 45 s at
+four threads, and its six final DEF and GDS files equal the main build's bit
+for bit.
 
 8 Open
 ======
