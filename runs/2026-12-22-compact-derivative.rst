@@ -108,13 +108,13 @@ The clusters were placed on the legal placement of each level, before the
 clock tree (``place_spare_clusters``). The following table gives the spare
 check on the final layouts.
 
-=============  ========  =====  ========  ==========  ==============================
-Level          Grid      Count  Spares    Share       Farthest cell
-=============  ========  =====  ========  ==========  ==============================
-``scu_bank``   9 x 3     27     324       1.11%       17.1 um
-``scu_dist``   3 x 9     27     324       1.19%       15.7 um
-``spondee_scu``  lattice  24     288       3.06%       26.2 um, none beyond 30 um
-=============  ========  =====  ========  ==========  ==============================
+===============  ========  =====  ========  ==========  ==============================
+Level            Grid      Count  Spares    Share       Farthest cell
+===============  ========  =====  ========  ==========  ==============================
+``scu_bank``     9 x 3     27     324       1.11%       17.1 um
+``scu_dist``     3 x 9     27     324       1.19%       15.7 um
+``spondee_scu``  lattice   24     288       3.06%       26.2 um, none beyond 30 um
+===============  ========  =====  ========  ==========  ==============================
 
 At the top, a lattice cover of the placed cells alone took 19 clusters, and
 372 cells added later (port buffers and their hold buffers at the die's pins)
@@ -124,10 +124,10 @@ within 26.2 um. The same cover of the final layout's cells needs 22 clusters
 (42 for B0's layout), so no plan made before the tree can come to the 15 that
 2% of the top's 9,417 other cells allows. The cells lie in five strips that the
 partitions hold apart by more than 60 um: the port buffers along the 133 um of
-the west edge in front of the distribution partition (2,253 cells) and along
-the four retire ports on the east edge (1,324), the ring stops and repair
-buffers in the channel (447), and the logic north (5,111) and south (179) of
-the distribution partition. Each strip needs its own clusters within 30 um of
+the west edge in front of the distribution partition (2,600 cells) and along
+the four retire ports on the east edge (1,158), the ring stops and repair
+buffers in the channel (420), and the logic north (5,064) and south (175) of
+the distribution partition, counted in the final layout. Each strip needs its own clusters within 30 um of
 its far end. The share stays in ``signoff/pending`` with 3.06% (B0: 4.14%).
 
 4 ECO Rounds
