@@ -959,8 +959,9 @@ Die                            223 x 229     51,067        77.9% (1)      78.0% 
 
 The sizes follow from the synthesized areas, the SRAMs and the column of banks:
 
-- A bank holds 4,144 um2 of scan-swapped cells, 562 um2 of SRAMs and 27 um2 of
-  tap cells, which need 4,733 / 0.60 = 7,889 um2 of core at 60%.
+- A bank holds 4,144 um2 of scan-swapped cells, 562 um2 of SRAMs and 31 um2 of
+  tap cells, which need 4,737 / 0.60 = 7,895 um2 of core at 60%. The 160 x
+  50.75 um outline gives 7,850 um2 of core, 60.3%.
 - The top's die is (4 + 45 + 10 + w + 4) x (4 + 4h + 3 x 6 + 4) for banks of
   w x h beside a 45 um distribution partition with the released channels and
   edge margins. At w x h = 8,120 um2 the 51,100 um2 die admits banks from
@@ -970,7 +971,7 @@ The sizes follow from the synthesized areas, the SRAMs and the column of banks:
   (223 x 229 um).
 - The distribution partition stays 45 um wide, facing the load-store unit, and
   takes the rest of its goal in height, 5,976 / 45 = 132.8 um. It holds
-  3,614 um2 of cells and taps, 62.6% of its core.
+  3,615 um2 of cells and taps, 62.6% of its 5,773 um2 core.
 - The distribution partition is centred north to south, which leaves 44 um of
   rows at each end for the top's own logic.
 
