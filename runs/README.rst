@@ -97,6 +97,22 @@ compact derivative           14202f7    spondee_scu  placement    +164.7 ps   0 
 compact derivative           0e973f8    scu_bank     sign-off     +63.7 ps    0          +9.95 ps  0        0 / 4,648     2026-12-22-compact-derivative.rst
 compact derivative           0e973f8    scu_dist     sign-off     +21.8 ps    0          +10.4 ps  0        0 / 4,131     2026-12-22-compact-derivative.rst
 compact derivative           0e973f8    spondee_scu  sign-off     +103.1 ps   0          +15.6 ps  0        0 / 1,102     2026-12-22-compact-derivative.rst
+release 1.3, 870 MHz         28b7dd3    scu_bank     sign-off     +59.0 ps    0          +11.6 ps  0        0 / 4,629     2026-12-22-release-1.3.rst
+release 1.3, 870 MHz         28b7dd3    scu_dist     sign-off     +15.3 ps    0          +11.4 ps  0        0 / 4,132     2026-12-22-release-1.3.rst
+release 1.3, 870 MHz         28b7dd3    spondee_scu  sign-off     +121.7 ps   0          +11.5 ps  0        0 / 1,323     2026-12-22-release-1.3.rst
+release 1.3, 900 MHz         28b7dd3    scu_bank     sign-off     +38.2 ps    0          +11.6 ps  0        0 / 4,629     2026-12-22-release-1.3.rst
+release 1.3, 900 MHz         28b7dd3    scu_dist     sign-off     +21.1 ps    0          +11.4 ps  0        0 / 4,132     2026-12-22-release-1.3.rst
+release 1.3, 900 MHz         28b7dd3    spondee_scu  sign-off     +99.6 ps    0          +11.5 ps  0        0 / 1,324     2026-12-22-release-1.3.rst
+release 1.3, 1.0 GHz         28b7dd3    scu_bank     sign-off     +27.1 ps    0          +10.9 ps  0        0 / 4,629     2026-12-22-release-1.3.rst
+release 1.3, 1.0 GHz         28b7dd3    scu_dist     sign-off     +14.8 ps    0          +7.6 ps   0        0 / 4,133     2026-12-22-release-1.3.rst
+release 1.3, 1.0 GHz         28b7dd3    spondee_scu  sign-off     +26.8 ps    0          +11.5 ps  0        0 / 1,325     2026-12-22-release-1.3.rst
+release 1.3, B0              28b7dd3    scu_bank     sign-off     +27.3 ps    0          +10.8 ps  0        0 / 4,672     2026-12-22-release-1.3.rst
+release 1.3, B0              28b7dd3    scu_dist     sign-off     +16.5 ps    0          +7.6 ps   0        0 / 4,175     2026-12-22-release-1.3.rst
+release 1.3, B0              28b7dd3    spondee_scu  sign-off     +26.8 ps    0          +11.5 ps  0        0 / 1,389     2026-12-22-release-1.3.rst
+release 1.3, B1              28b7dd3    spondee_scu  sign-off     +26.7 ps    0          +11.5 ps  0        0 / 1,389     2026-12-22-release-1.3.rst
+release 1.3, compact         28b7dd3    scu_bank     sign-off     +63.7 ps    0          +9.95 ps  0        0 / 4,648     2026-12-22-release-1.3.rst
+release 1.3, compact         28b7dd3    scu_dist     sign-off     +21.8 ps    0          +10.4 ps  0        0 / 4,131     2026-12-22-release-1.3.rst
+release 1.3, compact         28b7dd3    spondee_scu  sign-off     +103.1 ps   0          +15.6 ps  0        0 / 1,102     2026-12-22-release-1.3.rst
 ===========================  =========  ===========  ===========  ==========  =========  ========  =======  ============  ==========================================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of

@@ -22,17 +22,19 @@ channel, and the M7 stripes kept free for the cluster's refill buses.
 
 ## Targets and results
 
-Every figure below was measured in the release 1.2 run (`runs/2026-12-21-release-1.2.rst`), unless its row
+Every figure below was measured in the release 1.3 run (`runs/2026-12-22-release-1.3.rst`), unless its row
 names another run. That run was `make signoff` and `make handoff check-handoff-sdc` in a fresh clone of commit
-3e9d43a, with an empty build folder and an empty home folder. Stepping A's RTL is that of the RTL freeze at
+28b7dd3, with an empty build folder and an empty home folder; its sign-off figures of the thirteen configurations
+of release 1.2 equal those of release 1.2's run (commit 3e9d43a), but for the distribution partition's mutant
+counts. Stepping A's RTL is that of the RTL freeze at
 commit 3f347bd; stepping B adds the define-selected logic of commit 14652f6. The 870 MHz base layouts are those
 of the flow at commit 9054ad3 for the partitions and b471d6c for the top. The 900 MHz rows come from the ECO
 rounds of commits 7ab8c25 (partitions) and 201b18f (top), run on those layouts (records
 `runs/2026-12-21-eco-*.rst`), the 1.0 GHz rows from the grade's rounds of commit 44fa3f3 on the 900 MHz layouts
 (records `runs/2026-12-21-grade-1000-*.rst`), and stepping B's rows from the spare and metal-change stages of
 commit 984097b on the grade's layouts (records `runs/2026-12-21-stepping-b0.rst` and `-b1.rst`). The release run
-rebuilt every layout: the 870 MHz, 900 MHz and 1.0 GHz layouts are bit for bit release 1.1's, and B0 and B1
-equal the recorded ones. Timing is at 870 MHz unless a row says otherwise. Setup is the worst slack at SS and
+rebuilt every layout: the five layouts of release 1.2 are bit for bit release 1.2's (`runs/release-1.2.sha256`),
+and the compact derivative's equal an independent build at the same commit (`runs/release-1.3.sha256`). Timing is at 870 MHz unless a row says otherwise. Setup is the worst slack at SS and
 hold the worst at FF, with extracted parasitics and 5% OCV. SRAM timing and power rest on the kit's typical-only
 view, so those figures are estimates.
 
@@ -74,12 +76,12 @@ view, so those figures are estimates.
 | No unknown control output after reset | four-state simulation | all ten control outputs known from edge 8 of reset | `make four-state` | met |
 | DRC, LVS | no class of error beyond a stock block's | 0 markers, LVS clean at every level | sign-off `drc`, `lvs` | met |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | sign-off `coverage` | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30 and 20 of 20 in control in every bank and top configuration, B1's stepping B draw included; distribution 27 and 19 in the base, 28 and 19 at 900 MHz, 28 and 20 in the grade and B0, where the command proved survivor 5 (and in the grade and B0 the control draw's survivor 97) equal within its 20 s proof limit and drew others (`runs/2026-12-21-release-1.2.rst`) | sign-off `mutants` of all thirteen configurations | met |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30 and 20 of 20 in control in every bank and top configuration, B1's stepping B draw included; distribution 27 and 19 in the base and at 900 MHz, 27 and 20 in the grade and the compact derivative, 28 and 20 in B0; these counts move between runs, as the command's 20 s proof limit decides whether survivors 5 and 97 are proved equal and replaced by another draw (`runs/2026-12-22-release-1.3.rst`; release 1.2's run read 28 and 19 at 900 MHz, 28 and 20 in the grade) | sign-off `mutants` of all sixteen configurations | met |
 
-| Compact derivative, outline | bank at most 8,120 um2, distribution 5,976 um2, top 51,100 um2 | 160 x 50.75 um (8,120 um2), 45 x 132.8 um (5,976 um2), 223 x 229 um (51,067 um2) | sign-off `goals` of the `_compact` configurations (`runs/2026-12-22-compact-derivative.rst`) | met |
+| Compact derivative, outline | bank at most 8,120 um2, distribution 5,976 um2, top 51,100 um2 | 160 x 50.75 um (8,120 um2), 45 x 132.8 um (5,976 um2), 223 x 229 um (51,067 um2) | sign-off `goals` of the `_compact` configurations (`runs/2026-12-22-compact-derivative.rst`; release 1.3 run) | met |
 | Compact derivative, starting utilization | about 60% bank, 62% distribution | 60.3%, 62.6%; 63.3% and 66.1% after placement | `make own-checks-compact`; run record | met |
 | Compact derivative, bank congestion | no overflow at detailed routing | 44 gcell edges at placement (428 with the released SRAM places, 398 with the SRAMs turned); detailed route with no violation | bank trials in the run record; sign-off `routing`, `drc` | met |
-| Compact derivative, timing | 900 MHz at SS, hold at FF, every level, both modes | bank +63.7/+9.95 ps, distribution +21.8/+10.4 ps, top +103.1/+15.6 ps; the distribution's `probe_valid` budget re-split to 60% outside; flat +62.5 ps setup, +9.9 ps hold at FF | sign-off `slack` of the `_compact` configurations, recorded runs at commit 0e973f8 and `--release` at 1af1966; `make own-checks-compact` | met |
+| Compact derivative, timing | 900 MHz at SS, hold at FF, every level, both modes | bank +63.7/+9.95 ps, distribution +21.8/+10.4 ps, top +103.1/+15.6 ps; the distribution's `probe_valid` budget re-split to 60% outside; flat +62.5 ps setup, +9.9 ps hold at FF | sign-off `slack` of the `_compact` configurations, recorded runs at commit 0e973f8, `--release` at 1af1966 and in the release 1.3 run; `make own-checks-compact` | met |
 | Compact derivative, ECO rounds | counted | bank 0, distribution 39 (0.14%, threshold swaps), top 104 (1.08%, 90 hold buffers) | ECO round logs; sign-off `frozen` (distribution, top) | met |
 | Compact derivative, static IR drop | at most 3% per rail: top 2.3%, each partition 0.7% | bank 0.399%/0.447%, distribution 0.170%/0.175%, top 0.949%/0.366% (VDD/VSS); worst sum 1.348% | sign-off `ir`; `make own-checks-compact` | met |
 | Compact derivative, spare cells | 1% to 2% of each level's cells; every cell within 30 um, clusters placed before the tree | bank 1.11% (17.1 um), distribution 1.19% (15.7 um), top 3.06% (26.2 um) | `make spares-compact` | partitions met; top share open (`signoff/pending`) |
@@ -139,12 +141,9 @@ halos keep the top's cells out of the channels between banks. The derivative's s
 K7 in `doc/design_review.rst`, and its run record `runs/2026-12-22-compact-derivative.rst` with a picture of each
 level (`runs/images/compact_*.png`).
 
-**State.** In the main build the sign-off command gave SIGNOFF PASS on `scu_bank_compact`, `scu_dist_compact` and
-`spondee_scu_compact`, in their recorded runs (commit 0e973f8) and again with the release bars (`--release`, commit
-1af1966), and `make own-checks-compact` passed with the top's spare share open. CI passed on a fresh clone of commit
-300bdd3. The derivative is not yet released: release 1.3 waits for its release run from a fresh clone, which
-`make signoff` now makes on all sixteen configurations, with the five layouts of release 1.2 compared with their
-hashes (`runs/release-1.2.sha256`). The derivative's top stitches its own scan chains 20 to 23 by place, so the
+**State.** The derivative is released in release 1.3 (below): in that run the sign-off command gave SIGNOFF PASS
+with `--release` on `scu_bank_compact`, `scu_dist_compact` and `spondee_scu_compact`, and `make own-checks-compact`
+passed with the top's spare share open. Its recorded runs are those of commit 0e973f8. The derivative's top stitches its own scan chains 20 to 23 by place, so the
 chip's patterns for them are its own (`doc/integration.rst` section 12.1).
 
 **Open.** The compact top's spares are 3.06% of its other cells against the 2% bound
@@ -152,6 +151,41 @@ chip's patterns for them are its own (`doc/integration.rst` section 12.1).
 more than 60 um apart, and 24 clusters are the fewest that bring every cell within 30 um, where 2% allows 15. The
 top's own drop differs between VDD (0.949%) and VSS (0.366%); a bank's nine VDD and ten VSS supply straps explain
 part of it, and the rest was not traced.
+
+## Release 1.3
+
+Release 1.3 is commit 28b7dd3, with its release run in `runs/2026-12-22-release-1.3.rst`. Six layouts are
+**signed off**: the five of release 1.2 (870 MHz base, 900 MHz ECO revision, 1.0 GHz grade, B0 and B1) and the
+compact derivative, stepping B at 900 MHz in partitions a fifth smaller. The run was made from a fresh clone of
+28b7dd3 beside the locked limits, with an empty build folder, an empty home folder and `THREADS=4 SIGNOFF_JOBS=8`,
+at the start of a session. `make signoff` ran for 203 minutes and ended with exit 0: it rebuilt every layout,
+found the 26 DEF and GDS files of release 1.2 equal to their hashes, gave SIGNOFF PASS with `--release` on all
+sixteen configurations (the thirteen of release 1.2, `scu_bank_compact`, `scu_dist_compact` and
+`spondee_scu_compact`), and passed the own checks of all six layouts. The derivative's six DEF and GDS files are
+bit for bit those of an independent build at the same commit (`runs/release-1.3.sha256`). CI (`.ci/run`) passed
+on a second fresh clone of 28b7dd3 with an empty home folder: 14 steps, none failed, in 17 minutes. `make handoff check-handoff-sdc check-handoff-sdc-bad`
+then ended with exit 0, with 64 of 64 standalone-constraint rows passing.
+`signoff` is a tool that the project needs, and only its SIGNOFF PASS counts as signed off.
+
+Closed: everything closed in release 1.2; the compact derivative's outlines within their area goals (bank
+8,120 um2, distribution 5,976 um2, top 51,067 um2 against 51,100), its starting utilization (60.3% and 62.6%), the
+bank's congestion (from 428 gcell edges of overflow at placement with the released SRAM places to 44, and a
+detailed route with no violation), timing at 900 MHz in both modes at every level and flat, the drop shared as
+2.3% at the top and 0.7% in each partition (worst sum 1.348%), spares placed before the clock tree with every cell
+within 30 um of a cluster, and its standalone constraints.
+
+Open:
+- Spare shares at the top: B0's 4.14% and the compact top's 3.06% against the 2% bound, the two rows of
+  `signoff/pending`. In the derivative, 24 clusters are the fewest that bring every top cell within 30 um, where
+  2% allows 15: the top's cells lie in five strips that the partitions hold more than 60 um apart.
+- The compact top's own drop differs between VDD (0.949%) and VSS (0.366%); the banks' nine VDD and ten VSS
+  supply straps explain part of it, and the rest was not traced.
+- Up to three mutants of each level's draw of 30 survive, as in release 1.2, each argued in
+  `runs/2026-12-21-mutant-survivors.rst`; the bank's survivor 20 stays listed as a weakness of the testbench, and
+  the distribution partition's counts move between runs with the command's 20 s proof limit.
+- Every SRAM figure rests on the kit's typical-only view and is an estimate (`doc/integration.rst` section 10).
+- The derivative's top stitches its own scan chains 20 to 23 by place, so a chip's patterns for them differ from
+  B1's (`doc/integration.rst` section 12.1).
 
 ## Release 1.2
 
