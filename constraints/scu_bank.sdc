@@ -10,9 +10,9 @@ set_clock_uncertainty -setup [expr {ceil(0.03 * $core_period)}] [get_clocks core
 set_clock_uncertainty -hold  8.0                                [get_clocks core_clk]
 
 # ---------------------------------------------------------------- memories
-# The SRAM has a typical view only, so its delays carry twice the derate.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+# The SRAMs have a typical view only, so their delays carry twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 
 # ---------------------------------------------------------------- port budgets
 # Every port but ret_ready is registered at the boundary, with 70% outside.

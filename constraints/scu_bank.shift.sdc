@@ -13,9 +13,9 @@ set_clock_uncertainty -setup [expr {ceil(0.03 * $scan_period)}] [get_clocks scan
 set_clock_uncertainty -hold  8.0                                [get_clocks scan_clk]
 
 # ---------------------------------------------------------------- memories
-# The SRAM has a typical view only, so its delays carry twice the derate.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+# The SRAMs have a typical view only, so their delays carry twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 
 # ---------------------------------------------------------------- port budgets
 set outside  [at_mean_arrival scan_clk]

@@ -196,9 +196,16 @@ module scu_bank
   logic [ENTRY_BITS-1:0] sram_read_address;
   logic [DATA_W-1:0]     data_read;
   logic [63:0]           tag_read;
+`ifdef SCU_RF64
+  logic [1:0]            sram_read_clock_enable;
+`endif
 
   scu_sram_1r1w_128x64 u_data_sram (
     .clk           (clk),
+`ifdef SCU_RF64
+    .test_mode         (test_mode),
+    .read_clock_enable (sram_read_clock_enable),
+`endif
     .read_enable   (sram_read_enable),
     .read_address  (sram_read_address),
     .read_data     (data_read),
@@ -209,6 +216,10 @@ module scu_bank
 
   scu_sram_1r1w_128x64 u_tag_sram (
     .clk           (clk),
+`ifdef SCU_RF64
+    .test_mode         (test_mode),
+    .read_clock_enable (sram_read_clock_enable),
+`endif
     .read_enable   (sram_read_enable),
     .read_address  (sram_read_address),
     .read_data     (tag_read),
@@ -289,6 +300,9 @@ module scu_bank
     .read_grant        (read_grant),
     .sram_read_enable  (sram_read_enable),
     .sram_read_address (sram_read_address),
+`ifdef SCU_RF64
+    .sram_read_clock_enable (sram_read_clock_enable),
+`endif
     .data_read         (data_read),
     .tag_read          (tag_read)
   );

@@ -36,6 +36,9 @@ module scu_bank_probe
   output logic                                read_grant,
   output logic                                sram_read_enable,
   output logic [ENTRY_BITS-1:0]               sram_read_address,
+`ifdef SCU_RF64
+  output logic [1:0]                          sram_read_clock_enable,
+`endif
   input  logic [DATA_W-1:0]                   data_read,
   input  logic [63:0]                         tag_read
 );
@@ -220,6 +223,16 @@ module scu_bank_probe
 
   assign sram_read_enable  = read_grant | probe_takes;
   assign sram_read_address = read_grant ? pick_index : lookup_index;
+
+`ifdef SCU_RF64
+  // Each macro's read clock runs for every read that its half can take. The
+  // enables come from registers alone, so the late grant and the compare
+  // behind it never reach a clock gate.
+  assign sram_read_clock_enable[0] = (pick_pending & ~pick_index[ENTRY_BITS-1])
+                                   | (probe_wants & ~lookup_index[ENTRY_BITS-1]);
+  assign sram_read_clock_enable[1] = (pick_pending & pick_index[ENTRY_BITS-1])
+                                   | (probe_wants & lookup_index[ENTRY_BITS-1]);
+`endif
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
