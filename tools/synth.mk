@@ -169,3 +169,48 @@ sdc-check-$(1): $(BUILD)/$(1)/synth/synth.v tools/sdc_check.tcl
 	done
 endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call sdc_check_level,$(level))))
+
+# ---------------------------------------------------------------- split-memory derivative
+# Every level with SCU_STEPPING_B and SCU_RF64, in build/rf64. The bank reads
+# the second wrapper, two 64-word register files an array; the distribution
+# partition and the top must come out as the released netlists.
+RF64_BUILD        := $(BUILD)/rf64
+RF64_WRAPPER      := rtl/bank/rf64/scu_sram_1r1w_128x64.sv
+RF64_RTL_BANK     := $(filter-out rtl/bank/scu_sram_1r1w_128x64.sv,$(RTL_BANK)) $(RF64_WRAPPER)
+RF64_SYNTH_LEVELS := scu_bank scu_dist spondee_scu
+
+RF64_SYNTH_SOURCES_scu_bank    := $(RTL_COMMON) $(RF64_RTL_BANK)
+RF64_SYNTH_SOURCES_scu_dist    := $(SYNTH_SOURCES_scu_dist)
+RF64_SYNTH_SOURCES_spondee_scu := $(RTL_COMMON) $(RF64_RTL_BANK) $(RTL_DIST) $(RTL_TOP)
+
+RF64_SYNTH_LIBS_scu_bank    := $(subst fakeregfile_128x64,fakeregfile_64x64,$(SYNTH_LIBS))
+RF64_SYNTH_LIBS_scu_dist    := $(SYNTH_LIBS)
+RF64_SYNTH_LIBS_spondee_scu := $(SYNTH_LIBS)
+
+.PHONY: synth-rf64 $(addprefix synth-rf64-,$(RF64_SYNTH_LEVELS))
+
+synth-rf64: $(addprefix synth-rf64-,$(RF64_SYNTH_LEVELS))
+
+define synth_rf64_level
+RF64_SYNTH_INPUTS_$(1) := tools/synth.tcl constraints/$(1).sdc constraints/scu_common.sdc $(RF64_SYNTH_SOURCES_$(1))
+
+synth-rf64-$(1): $(RF64_BUILD)/$(1)/synth/synth.v
+
+$(RF64_BUILD)/$(1)/synth/inputs.sum: $$(RF64_SYNTH_INPUTS_$(1)) synth-force
+	@mkdir -p $$(@D)
+	@sha256sum $$(RF64_SYNTH_INPUTS_$(1)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(RF64_BUILD)/$(1)/synth/synth.v: $(RF64_BUILD)/$(1)/synth/inputs.sum
+	@mkdir -p $(SYNTH_SCRATCH)/rf64_$(1) $$(@D)
+	@rm -rf $(SYNTH_SCRATCH)/rf64_$(1)/stages
+	@echo "synthesis $(1), split-memory derivative: log in $(SYNTH_SCRATCH)/rf64_$(1)/synth.log"
+	@SYNTH_TOP=$(1) SYNTH_NETLIST=$$@ SYNTH_WORK=$(SYNTH_SCRATCH)/rf64_$(1) \
+	SYNTH_SDC=constraints/$(1).sdc SYNTH_LIBS="$(RF64_SYNTH_LIBS_$(1))" \
+	SYNTH_SOURCES="$(RF64_SYNTH_SOURCES_$(1))" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" \
+	SYNTH_RESETS="$(SYNTH_RESETS_$(1))" SYNTH_DEFINES="SCU_STEPPING_B SCU_RF64" THREADS=$(THREADS) \
+	$(SYNTH) tools/synth.tcl > $(SYNTH_SCRATCH)/rf64_$(1)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_SCRATCH)/rf64_$(1)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_SCRATCH)/rf64_$(1)/synth.log
+endef
+$(foreach level,$(RF64_SYNTH_LEVELS),$(eval $(call synth_rf64_level,$(level))))
