@@ -106,6 +106,28 @@ layout-hashes:
 check-layout-hashes:
 	@grep -v '^#' runs/release-1.2.sha256 | sha256sum --check --strict
 
+# ---------------------------------------------------------------- released netlists
+# The split-memory derivative's RTL must leave every released level's
+# synthesized netlist as it was: each against its SHA-256 from a build of
+# release 1.3, and the derivative's own distribution partition and top
+# against the released netlists. released-netlist-hashes writes the list.
+RELEASED_NETLISTS := scu_bank/synth/synth.v scu_dist/synth/synth.v spondee_scu/synth/synth.v \
+                     b1/spondee_scu/synth/synth.v
+
+released-netlist-hashes:
+	@{ echo "# SHA-256 of the released levels' synthesized netlists, written by make released-netlist-hashes"; \
+	   cd $(BUILD) && sha256sum $(RELEASED_NETLISTS); } > runs/released-netlists.sha256
+
+check-rf64-netlists: $(addprefix $(BUILD)/,$(RELEASED_NETLISTS)) \
+    $(BUILD)/rf64/scu_dist/synth/synth.v $(BUILD)/rf64/spondee_scu/synth/synth.v
+	@cd $(BUILD) && grep -v '^#' $(CURDIR)/runs/released-netlists.sha256 | sha256sum --check --strict
+	@cmp $(BUILD)/rf64/scu_dist/synth/synth.v $(BUILD)/scu_dist/synth/synth.v \
+	  && echo "scu_dist: the derivative's netlist equals the released one"
+	@cmp $(BUILD)/rf64/spondee_scu/synth/synth.v $(BUILD)/b1/spondee_scu/synth/synth.v \
+	  && echo "spondee_scu: the derivative's netlist equals stepping B's"
+
+.PHONY: released-netlist-hashes check-rf64-netlists
+
 # ---------------------------------------------------------------- hand-off views
 # GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level, for the
 # 870 MHz base in build/handoff/base, the 900 MHz ECO revision in
