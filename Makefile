@@ -45,9 +45,11 @@ include tools/tools.mk
 -include flow/grade.mk
 -include flow/stepping_b.mk
 -include flow/compact.mk
+-include flow/rf64.mk
 -include flow/handoff_sdc.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk
+-include scripts/rf64_checks.mk
 
 # ---------------------------------------------------------------- sign-off
 SIGNOFF_CI_CHECKS := lock,design,bench,mutants,coverage

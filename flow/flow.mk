@@ -51,8 +51,9 @@ flow-force:
 # the checksums of its inputs in a .sum file, which is rewritten only when they
 # differ, so that a new date on an unchanged file starts nothing. A stage makes
 # its own database and DEF, or the files given as the fourth argument. The
-# level's folder, its constraints' folder and the name of a derivative's
-# settings follow, for a derivative built from the same scripts.
+# level's folder, its constraints' folder, the name of a derivative's
+# settings and its own netlist follow, for a derivative built from the same
+# scripts.
 define flow_stage
 $(5)/$(2).sum: $(3) flow-force
 	@mkdir -p $$(@D)
@@ -62,7 +63,7 @@ $(5)/$(2).sum: $(3) flow-force
 $(or $(4),$(5)/$(2).odb $(5)/$(2).def) &: $(5)/$(2).sum
 	@echo "$(1) $(2)"
 	@start=$$$$(date +%s); \
-	LEVEL=$(1) BUILD_DIR=$(5) NETLIST=$(BUILD)/$(1)/synth/synth.v $(if $(7),VARIANT=$(7)) \
+	LEVEL=$(1) BUILD_DIR=$(5) NETLIST=$(or $(8),$(BUILD)/$(1)/synth/synth.v) $(if $(7),VARIANT=$(7)) \
 	  SDC=$(6)/$(1).sdc FUNC_SDC=$(6)/$(1).func.sdc CORNERS="$(FLOW_CORNERS_$(2))" \
 	  $(PNR_RUN) $(FLOW_SCRIPT_$(2)) > $(5)/$(2).log 2>&1 \
 	  || { grep -h -B2 -A20 "^Error" $(5)/$(2).log | head -40; exit 1; }; \
@@ -76,30 +77,30 @@ FLOW_SCRIPTS = flow/lib/open.tcl flow/lib/kit.tcl flow/lib/checks.tcl flow/lib/r
                $(if $(3),flow/$(1)/$(3).tcl flow/lib/spare_cluster.tcl flow/lib/spare_sites.py)
 
 # The stages, GDS, views and checks of a level: (1) the level, (2) its folder,
-# (3) its constraints' folder, (4) a derivative's settings and (5) the prefix
-# of its targets
+# (3) its constraints' folder, (4) a derivative's settings, (5) the prefix
+# of its targets, and a derivative's (6) netlist and (7) macros
 define flow_level
-$(call flow_stage,$(1),1_floorplan,$(call FLOW_SCRIPTS,$(1),$(3),$(4)) $(BUILD)/$(1)/synth/synth.v \
-  flow/lib/floorplan.tcl flow/lib/pins.tcl flow/lib/grid.tcl flow/lib/scan_swap.tcl flow/$(1)/floorplan.tcl,,$(2),$(3),$(4))
+$(call flow_stage,$(1),1_floorplan,$(call FLOW_SCRIPTS,$(1),$(3),$(4)) $(or $(6),$(BUILD)/$(1)/synth/synth.v) \
+  flow/lib/floorplan.tcl flow/lib/pins.tcl flow/lib/grid.tcl flow/lib/scan_swap.tcl flow/$(1)/floorplan.tcl,,$(2),$(3),$(4),$(6))
 $(call flow_stage,$(1),2_global_place,$(call FLOW_SCRIPTS,$(1),$(3),$(4)) $(2)/1_floorplan.odb \
-  flow/lib/global_place.tcl,,$(2),$(3),$(4))
+  flow/lib/global_place.tcl,,$(2),$(3),$(4),$(6))
 $(call flow_stage,$(1),3_scan_stitch,$(call FLOW_SCRIPTS,$(1),$(3),$(4)) $(2)/2_global_place.odb \
-  flow/lib/stitch.tcl flow/lib/scan_stitch.tcl,,$(2),$(3),$(4))
+  flow/lib/stitch.tcl flow/lib/scan_stitch.tcl,,$(2),$(3),$(4),$(6))
 $(call flow_stage,$(1),4_place,$(call FLOW_SCRIPTS,$(1),$(3),$(4)) $(2)/3_scan_stitch.odb \
-  flow/lib/place.tcl,,$(2),$(3),$(4))
+  flow/lib/place.tcl,,$(2),$(3),$(4),$(6))
 $(call flow_stage,$(1),5_cts,$(call FLOW_SCRIPTS,$(1),$(3),$(4)) $(2)/4_place.odb \
-  flow/lib/cts.tcl,,$(2),$(3),$(4))
+  flow/lib/cts.tcl,,$(2),$(3),$(4),$(6))
 $(call flow_stage,$(1),6_route,$(call FLOW_SCRIPTS,$(1),$(3),$(4)) $(2)/5_cts.odb \
-  flow/lib/route.tcl,,$(2),$(3),$(4))
+  flow/lib/route.tcl,,$(2),$(3),$(4),$(6))
 $(call flow_stage,$(1),7_finish,$(call FLOW_SCRIPTS,$(1),$(3),$(4)) $(2)/6_route.odb \
-  flow/lib/finish.tcl,$(addprefix $(2)/final/$(1).,odb def v spef),$(2),$(3),$(4))
+  flow/lib/finish.tcl,$(addprefix $(2)/final/$(1).,odb def v spef),$(2),$(3),$(4),$(6))
 
 # GDS of the final layout, the kit's cells merged in; the SRAM has no layout
 # of its own and stays an empty cell
 $(2)/final/$(1).gds: $(2)/final/$(1).def flow/lib/gds.py
 	@start=$$$$(date +%s); \
 	$(PYTHON_EXE) flow/lib/gds.py --def $$< --top $(1) --tech $(KIT_DIR)/KLayout/asap7.lyt \
-	  --lef $(KIT_LEFS) $(foreach macro,$(FLOW_MACROS_$(1)),$(KIT_DIR)/lef/$(macro).lef) \
+	  --lef $(KIT_LEFS) $(foreach macro,$(or $(7),$(FLOW_MACROS_$(1))),$(KIT_DIR)/lef/$(macro).lef) \
 	  --gds $(KIT_GDS) --allow-empty 'fake.*' --out $$@ > $(2)/gds.log 2>&1 \
 	  || { tail -20 $(2)/gds.log; exit 1; }; \
 	tail -1 $(2)/gds.log; \
@@ -111,7 +112,7 @@ $(2)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).l
     $(2)/final/$(1).odb $(2)/final/$(1).spef flow/lib/views.tcl
 	@mkdir -p $(2)/views
 	@for corner in $(VIEW_CORNERS); do \
-	  LEVEL=$(1) BUILD_DIR=$(2) NETLIST=$(BUILD)/$(1)/synth/synth.v $(if $(4),VARIANT=$(4)) \
+	  LEVEL=$(1) BUILD_DIR=$(2) NETLIST=$(or $(6),$(BUILD)/$(1)/synth/synth.v) $(if $(4),VARIANT=$(4)) \
 	    SDC=$(3)/$(1).sdc FUNC_SDC=$(3)/$(1).func.sdc CORNERS=$$$$corner \
 	    $(PNR_RUN) flow/lib/views.tcl > $(2)/views/$$$$corner.log 2>&1 \
 	    || { grep -h -B2 -A20 "^Error" $(2)/views/$$$$corner.log | head -40; exit 1; }; \
@@ -121,7 +122,7 @@ $(2)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).l
 # Abstract of the placed partition for the top's floorplan
 $(2)/abstract/$(1).lef $(2)/abstract/$(1)_SS.lib &: $(2)/4_place.odb flow/lib/abstract.tcl
 	@mkdir -p $$(@D)
-	LEVEL=$(1) BUILD_DIR=$(2) NETLIST=$(BUILD)/$(1)/synth/synth.v $(if $(4),VARIANT=$(4)) \
+	LEVEL=$(1) BUILD_DIR=$(2) NETLIST=$(or $(6),$(BUILD)/$(1)/synth/synth.v) $(if $(4),VARIANT=$(4)) \
 	  SDC=$(3)/$(1).sdc FUNC_SDC=$(3)/$(1).func.sdc \
 	  $(PNR_RUN) flow/lib/abstract.tcl > $(2)/abstract.log 2>&1 \
 	  || { grep -h -B2 -A20 "^Error" $(2)/abstract.log | head -40; exit 1; }

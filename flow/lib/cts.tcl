@@ -45,7 +45,9 @@ foreach bterm [$block getBTerms] {
 puts "$level 5_cts: $port_buffers ports buffered"
 
 # ---------------------------------------------------------------- SRAM clock pins
-# Taken off the clock here and joined to the register tree once it is built
+# Taken off the clock here and joined to the register tree once it is built.
+# A pin behind a clock gate of its own stays there, and the tree reaches it
+# through the gate.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![$inst isBlock] || [llength $clock_macro_pins] == 0} {
@@ -57,11 +59,16 @@ foreach inst [$block getInsts] {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "[$inst getName] has no clock pin $name on a net"
     }
+    if {[[$iterm getNet] getBTermCount] == 0} {
+      continue
+    }
     set root [[$iterm getNet] getName]
     $iterm disconnect
     lappend pins $iterm
   }
-  lappend macro_clocks [list $inst $root $pins]
+  if {[llength $pins] > 0} {
+    lappend macro_clocks [list $inst $root $pins]
+  }
 }
 
 # ---------------------------------------------------------------- tree

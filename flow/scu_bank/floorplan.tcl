@@ -22,21 +22,29 @@ set sram_centre   [expr {$die_width * $sram_centre_share}]
 
 set srams {}
 foreach pattern {*tag* *data*} {
+  set names {}
   foreach inst [$block getInsts] {
     if {[$inst isBlock] && [string match $pattern [$inst getName]]} {
-      lappend srams $inst
+      lappend names [$inst getName]
     }
   }
+  foreach name [lsort $names] {
+    lappend srams [$block findInst $name]
+  }
 }
-if {[llength $srams] != 2} {
-  error "expected a tag and a data SRAM, found [llength $srams]"
+if {[llength $srams] != 2 && [llength $srams] != 4} {
+  error "expected a tag and a data SRAM, or two halves of each, found [llength $srams]"
 }
+set tag_srams  [lrange $srams 0 [expr {[llength $srams] / 2 - 1}]]
+set data_srams [lrange $srams [expr {[llength $srams] / 2}] end]
 
 set sram_width  [expr {[[[lindex $srams 0] getMaster] getWidth] / double($micron)}]
 set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($micron)}]
+set sram_count [llength $srams]
 switch $sram_arrangement {
   row {
-    set sram_x [expr {$sram_centre - $sram_width - $sram_channel / 2.0}]
+    set row_width [expr {$sram_count * $sram_width + ($sram_count - 1) * $sram_channel}]
+    set sram_x [expr {$sram_centre - $row_width / 2.0}]
     set sram_x [expr {round($sram_x / $sram_grid_x) * $sram_grid_x}]
     set sram_y [expr {round(($die_height - $sram_height) / 2.0 / $sram_grid_y) * $sram_grid_y}]
     foreach inst $srams {
@@ -46,12 +54,33 @@ switch $sram_arrangement {
     }
   }
   turned {
-    set sram_x [expr {round(($sram_centre - $sram_height / 2.0) / $sram_grid_x) * $sram_grid_x}]
+    set side_count [llength $tag_srams]
+    set side_width [expr {$side_count * $sram_height + ($side_count - 1) * $sram_channel}]
+    set west_x [expr {round(($sram_centre - $side_width / 2.0) / $sram_grid_x) * $sram_grid_x}]
     set north_y [expr {$die_height - $core_margin - $sram_width}]
     set north_y [expr {floor($north_y / $sram_grid_y + 1e-6) * $sram_grid_y}]
     set south_y [expr {ceil($core_margin / $sram_grid_y - 1e-6) * $sram_grid_y}]
-    place_macro -macro_name [[lindex $srams 0] getName] -location [list $sram_x $north_y] -orientation R90 -exact
-    place_macro -macro_name [[lindex $srams 1] getName] -location [list $sram_x $south_y] -orientation R270 -exact
+    foreach tag $tag_srams data $data_srams {
+      place_macro -macro_name [$tag getName] -location [list $west_x $north_y] -orientation R90 -exact
+      place_macro -macro_name [$data getName] -location [list $west_x $south_y] -orientation R270 -exact
+      set west_x [expr {$west_x + $sram_height + $sram_channel}]
+      set west_x [expr {ceil($west_x / $sram_grid_x - 1e-6) * $sram_grid_x}]
+    }
+  }
+  pairs {
+    # Two halves back to back, the low one facing west and the high one
+    # mirrored to face east, so that no pin face looks on to a macro
+    set pair_width [expr {2 * $sram_width}]
+    set sram_x [expr {$sram_centre - $pair_width - $sram_channel / 2.0}]
+    set sram_x [expr {round($sram_x / $sram_grid_x) * $sram_grid_x}]
+    set sram_y [expr {round(($die_height - $sram_height) / 2.0 / $sram_grid_y) * $sram_grid_y}]
+    foreach pair [list $tag_srams $data_srams] {
+      place_macro -macro_name [[lindex $pair 0] getName] -location [list $sram_x $sram_y] -orientation R0 -exact
+      set high_x [expr {ceil(($sram_x + $sram_width) / $sram_grid_x - 1e-6) * $sram_grid_x}]
+      place_macro -macro_name [[lindex $pair 1] getName] -location [list $high_x $sram_y] -orientation MY -exact
+      set sram_x [expr {$high_x + $sram_width + $sram_channel}]
+      set sram_x [expr {ceil($sram_x / $sram_grid_x - 1e-6) * $sram_grid_x}]
+    }
   }
   default {
     error "unknown SRAM arrangement $sram_arrangement"
@@ -95,7 +124,10 @@ if {[llength $retire_cells] == 0} {
 }
 set retire_width [expr {$retire_area / ($place_density * [$core dy] / double($micron))}]
 set retire_west [expr {[$core xMax] - round($retire_width * $micron)}]
-set sram_east [expr {[[[lindex $srams end] getBBox] xMax] + round($macro_halo * $micron)}]
+set sram_east 0
+foreach inst $srams {
+  set sram_east [expr {max($sram_east, [[$inst getBBox] xMax] + round($macro_halo * $micron))}]
+}
 if {$retire_west < $sram_east} {
   error "the retire unit needs [format %.1f $retire_width] um and does not fit east of the SRAMs"
 }
