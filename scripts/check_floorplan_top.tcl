@@ -347,6 +347,15 @@ foreach inst [$block getInsts] {
 puts [format "%-5s %-14s %.1f um2 of cells and taps in %.1f um2 of rows, %.1f%%" INFO own-rows \
   [expr {$cell_area / $micron / $micron}] [expr {$row_area / $micron / $micron}] [expr {100.0 * $cell_area / $row_area}]]
 
+# ---------------------------------------------------------------- outline
+# Near square is read as a longer side at most 10% over the shorter one; the
+# released 238 x 258 um die stands at 8.4%.
+set die_width  [expr {[$die dx] / $micron}]
+set die_height [expr {[$die dy] / $micron}]
+set die_ratio  [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+result near-square [expr {$die_ratio <= 1.10}] \
+  [format "%.1f x %.1f um, longer side %.1f%% over the shorter" $die_width $die_height [expr {100.0 * ($die_ratio - 1.0)}]]
+
 # ---------------------------------------------------------------- verdict
 if {$failed > 0} {
   puts "FLOORPLAN CHECK FAIL: $level top, $failed items"

@@ -17,7 +17,7 @@ SIGNOFF_OUT_scu_dist    ?= $(BUILD)/signoff/scu_dist
 SIGNOFF_OUT_spondee_scu ?= $(BUILD)/signoff/spondee_scu
 
 .PHONY: own-checks own-checks-bad own-checks-eco own-checks-1000 own-checks-b0 own-checks-b1 \
-        own-checks-compact own-checks-compact-bad scan-sim scan-sim-bad four-state four-state-bad \
+        own-checks-compact own-checks-compact-bad own-checks-rf64 own-checks-rf64-bad scan-sim scan-sim-bad four-state four-state-bad \
         flat-timing flat-timing-bad targets targets-bad spares spares-bad spares-compact spares-compact-bad \
         floorplan-check floorplan-check-bad $(addprefix scan-sim-,$(CHECK_LEVELS))
 
@@ -105,6 +105,36 @@ own-checks-compact-bad:
 
 spares-compact spares-compact-bad:
 	@$(MAKE) --no-print-directory $(subst -compact,,$@) $(COMPACT_CHECK_VARS)
+
+# The split-memory derivative: its own bank and top, with B0's distribution
+# partition whole. That partition's placed floorplan is B0's and the
+# release's, which the flow's own check holds, so the placed floorplans
+# checked here are the bank's and the top's.
+RF64_LAYOUTS    := $(BUILD)/rf64/eco
+RF64_CHECK_VARS  = CHECKS_DIR=$(BUILD)/checks/rf64 FLAT_SDC_DIR=constraints/eco TARGET_LAYOUTS=$(RF64_LAYOUTS) \
+                   TARGET_DESIGN=rf64 TARGET_FLOORPLANS=$(BUILD)/rf64 \
+                   "TARGET_OVERRIDE=--floorplan scu_dist=$(BUILD)/scu_dist/1_floorplan.def" \
+                   $(foreach level,$(CHECK_LEVELS),SIGNOFF_OUT_$(level)=$(BUILD)/signoff/$(level)_rf64) \
+                   SRAM_MODEL=model/macro/fakeregfile_64x64.v \
+                   SCAN_NETLISTS_scu_bank=$(RF64_LAYOUTS)/scu_bank/final/scu_bank.v \
+                   SCAN_NETLISTS_scu_dist=$(RF64_LAYOUTS)/scu_dist/final/scu_dist.v \
+                   "SCAN_NETLISTS_spondee_scu=$(RF64_LAYOUTS)/spondee_scu/final/spondee_scu.v $(RF64_LAYOUTS)/scu_bank/final/scu_bank.v $(RF64_LAYOUTS)/scu_dist/final/scu_dist.v" \
+                   "FOUR_STATE_RTL=$(RTL_COMMON) $(RF64_RTL_BANK) $(RTL_DIST) $(RTL_TOP)" \
+                   "FOUR_STATE_DEFINES=$(SIM_DEFINE)SCU_STEPPING_B $(SIM_DEFINE)SCU_RF64" \
+                   "FOUR_STATE_NETLISTS=$(BUILD)/rf64/spondee_scu/synth/synth.v $(BUILD)/rf64/scu_bank/synth/synth.v $(BUILD)/scu_dist/synth/synth.v" \
+                   SPARE_LAYOUTS=$(RF64_LAYOUTS) SPARE_STARTS= SPARE_SUFFIX=_rf64 \
+                   "SPARE_CASES=$(wildcard tests/cases/spares_rf64_bad_*.sed)" \
+                   FLOORPLAN_BUILD=$(BUILD)/rf64 FLOORPLAN_VARIANT=rf64 FLOORPLAN_PARTITIONS=$(RF64_LAYOUTS) \
+                   "FLOORPLAN_LEVELS=scu_bank spondee_scu" \
+                   "FLOORPLAN_CASES=$(filter-out %_macro_turned.sed,$(FLOORPLAN_CASES)) $(wildcard tests/cases/floorplan_rf64_bad_*.sed)"
+
+own-checks-rf64:
+	@$(MAKE) --no-print-directory own-checks $(RF64_CHECK_VARS) \
+	  "OWN_CHECKS=$(OWN_CHECKS) spares floorplan-check check-rf64-wrapper check-rf64-shift-clocks"
+
+own-checks-rf64-bad:
+	@$(MAKE) --no-print-directory own-checks-bad $(RF64_CHECK_VARS) \
+	  "OWN_CHECKS_BAD=$(OWN_CHECKS_BAD) floorplan-check-bad check-rf64-wrapper-bad check-rf64-shift-clocks-bad"
 
 # ---------------------------------------------------------------- spare cells
 # Clusters, reach and share of each level's spares, by default in B0 against
@@ -335,9 +365,11 @@ if [ $$status -eq 0 ]; then \
 fi
 endef
 
+FLOORPLAN_LEVELS ?= $(CHECK_LEVELS)
+
 floorplan-check:
 	@failed=""; \
-	for level in $(CHECK_LEVELS); do \
+	for level in $(FLOORPLAN_LEVELS); do \
 	  $(call floorplan_run,$$level,$(FLOORPLAN_BUILD)/$$level/4_place.def,$(CHECKS_DIR)/floorplan/$$level); \
 	  grep -hE "^(PASS|FAIL|OPEN|N/A|INFO|FLOORPLAN|Error)" $(CHECKS_DIR)/floorplan/$$level/*.rpt 2>/dev/null; \
 	  [ $$status -eq 0 ] || failed="$$failed $$level"; \
@@ -346,7 +378,7 @@ floorplan-check:
 
 # Each case edits a copy of a level's placed DEF, and the item it names must
 # fail. The partition cases of the flow's own check and the top's cases run.
-FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_bad_*.sed tests/cases/floorplan_top_bad_*.sed)
+FLOORPLAN_CASES ?= $(wildcard tests/cases/floorplan_bad_*.sed tests/cases/floorplan_top_bad_*.sed)
 
 floorplan-check-bad:
 	@for case in $(FLOORPLAN_CASES); do \

@@ -51,7 +51,7 @@ if {[llength $missing] > 0} {
 
 # ---------------------------------------------------------------- libraries
 # One corner a session, so that no generated clock mixes corners. The first
-# release of each view is read, as in the flow. The SRAM has a typical view
+# release of each view is read, as in the flow. The SRAMs have a typical view
 # only, which stands at every corner.
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
@@ -59,7 +59,9 @@ foreach vt {RVT LVT SLVT} {
     read_liberty [lindex $views 0]
   }
 }
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
 
 # ---------------------------------------------------------------- netlists and parasitics
 foreach netlist $netlists {
@@ -90,7 +92,7 @@ set_propagated_clock [all_clocks]
 
 # The partitions' constraints give the SRAMs twice the derate, since they have
 # a typical view only; the top's constraints cannot name them.
-set srams [get_lib_cells -quiet */fakeregfile_128x64]
+set srams [get_lib_cells -quiet */fakeregfile_*]
 if {[llength $srams] > 0} {
   set_timing_derate -early -cell_delay 0.90 $srams
   set_timing_derate -late  -cell_delay 1.10 $srams

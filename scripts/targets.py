@@ -26,6 +26,8 @@ DESIGNS = {
                 "drop_share":  {"spondee_scu": 2.0, "scu_bank": 1.0, "scu_dist": 1.0}},
     "compact": {"utilization": {"scu_bank": 60.0, "scu_dist": 62.0},
                 "drop_share":  {"spondee_scu": 2.3, "scu_bank": 0.7, "scu_dist": 0.7}},
+    "rf64":    {"utilization": {"scu_bank": 48.0, "scu_dist": 50.0},
+                "drop_share":  {"spondee_scu": 2.0, "scu_bank": 1.0, "scu_dist": 1.0}},
 }
 
 # Copies of each partition in the block
@@ -268,7 +270,7 @@ def main():
 
     # ---------------------------------------------------------------- starting utilization
     lefs = [os.path.join(KIT_LEF, f"asap7sc7p5t_28_{flavor}_1x_220121a.lef") for flavor in ("R", "L", "SL")]
-    lefs.append(os.path.join(KIT_LEF, "fakeregfile_128x64.lef"))
+    lefs.extend(os.path.join(KIT_LEF, f"{macro}.lef") for macro in ("fakeregfile_128x64", "fakeregfile_64x64"))
     sizes, site_height = read_sizes(lefs)
     utilization(report, floorplans, sizes, site_height, design["utilization"])
 
