@@ -58,11 +58,12 @@ RECORD            ?=
 
 # Every level of every revision from its sources to GDS: the 870 MHz base,
 # the 900 MHz ECO rounds on the base layouts, the 1.0 GHz grade's rounds on
-# the 900 MHz layouts, stepping B's B0 and B1, and the compact derivative's
-# own layouts. The released layouts must equal release 1.2's. Then the
-# sign-off command with its release bars on every configuration, partitions
-# before their top, and the project's own checks of each revision. Every step
-# runs; the target fails at the end if any did.
+# the 900 MHz layouts, stepping B's B0 and B1, and the compact and
+# split-memory derivatives' own layouts. The released netlists and the
+# layouts of release 1.3 must equal their hashes. Then the sign-off command
+# with its release bars on every configuration, partitions before their top,
+# and the project's own checks of each revision. Every step runs; the target
+# fails at the end if any did.
 signoff:
 	@failed=""; \
 	$(MAKE) gds views gds-spondee_scu || failed="$$failed layout"; \
@@ -70,9 +71,12 @@ signoff:
 	$(MAKE) grade || failed="$$failed grade-layout"; \
 	$(MAKE) b0 synth-b b1 || failed="$$failed stepping-b-layout"; \
 	$(MAKE) compact || failed="$$failed compact-layout"; \
+	$(MAKE) rf64 || failed="$$failed rf64-layout"; \
 	$(MAKE) check-layout-hashes || failed="$$failed layout-hashes"; \
+	$(MAKE) check-rf64-netlists || failed="$$failed released-netlists"; \
 	for config in $(LEVELS) $(addsuffix _900,$(LEVELS)) $(addsuffix _1000,$(LEVELS)) \
-	              $(addsuffix _b0,$(LEVELS)) spondee_scu_b1 $(addsuffix _compact,$(LEVELS)); do \
+	              $(addsuffix _b0,$(LEVELS)) spondee_scu_b1 $(addsuffix _compact,$(LEVELS)) \
+	              $(addsuffix _rf64,$(LEVELS)); do \
 	  signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) $(RECORD) || failed="$$failed $$config"; \
 	done; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
@@ -81,6 +85,7 @@ signoff:
 	$(MAKE) own-checks-b0 || failed="$$failed own-checks-b0"; \
 	$(MAKE) own-checks-b1 || failed="$$failed own-checks-b1"; \
 	$(MAKE) own-checks-compact || failed="$$failed own-checks-compact"; \
+	$(MAKE) own-checks-rf64 || failed="$$failed own-checks-rf64"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # ---------------------------------------------------------------- spare places
@@ -105,8 +110,10 @@ layout-hashes:
 	@{ echo "# SHA-256 of the released layouts, written by make layout-hashes"; \
 	   sha256sum $(RELEASED_LAYOUTS); } > runs/release-1.2.sha256
 
+# The compact derivative's six files, added in release 1.3, are checked too.
 check-layout-hashes:
 	@grep -v '^#' runs/release-1.2.sha256 | sha256sum --check --strict
+	@grep -v '^#' runs/release-1.3.sha256 | sha256sum --check --strict
 
 # ---------------------------------------------------------------- released netlists
 # The split-memory derivative's RTL must leave every released level's
@@ -136,20 +143,21 @@ check-rf64-netlists: $(addprefix $(BUILD)/,$(RELEASED_NETLISTS)) \
 # build/handoff/900, which also holds the ECO scripts, and the 1.0 GHz grade
 # in build/handoff/1000 with its own scripts, stepping B in
 # build/handoff/b0 (spares) and build/handoff/b1 (the metal change at the top,
-# with B0's partitions), and the compact derivative in build/handoff/compact
-# with its settings. A revision's constraints read the base's, so both
+# with B0's partitions), the compact derivative in build/handoff/compact
+# and the split-memory derivative in build/handoff/rf64, each with its
+# settings. A revision's constraints read the base's, so both
 # sets are copied side by side. The standalone constraints of each mode and
 # corner go beside them. The SPEF of each corner is the sign-off command's
 # extraction, so the hand-off reads the sign-off runs of every configuration.
 # A shorter list of revisions on the command line gathers only those.
 HANDOFF           := $(BUILD)/handoff
-HANDOFF_REVISIONS ?= base 900 1000 b0 b1 compact
+HANDOFF_REVISIONS ?= base 900 1000 b0 b1 compact rf64
 
-handoff: gds views gds-spondee_scu views-spondee_scu eco eco-spondee_scu grade b0 b1 compact handoff-sdc
+handoff: gds views gds-spondee_scu views-spondee_scu eco eco-spondee_scu grade b0 b1 compact rf64 handoff-sdc
 	@for revision in $(HANDOFF_REVISIONS); do \
 	  for level in $(LEVELS); do \
 	    case $$revision in base) from=$(BUILD);; 900) from=$(BUILD)/eco;; 1000) from=$(BUILD)/1000;; \
-	      b0) from=$(BUILD)/b0;; compact) from=$(BUILD)/compact/eco;; \
+	      b0) from=$(BUILD)/b0;; compact) from=$(BUILD)/compact/eco;; rf64) from=$(BUILD)/rf64/eco;; \
 	      *) from=$(BUILD)/b1; [ $$level = spondee_scu ] || from=$(BUILD)/b0;; esac; \
 	    to=$(HANDOFF)/$$revision/$$level; \
 	    config=$$level; \
@@ -163,7 +171,7 @@ handoff: gds views gds-spondee_scu views-spondee_scu eco eco-spondee_scu grade b
 	    done; \
 	    cp constraints/scu_common.sdc constraints/$$level.sdc constraints/$$level.func.sdc \
 	       constraints/$$level.shift.sdc $$to/constraints/ || exit 1; \
-	    case $$revision in 900) \
+	    case $$revision in 900|rf64) \
 	      mkdir -p $$to/constraints/eco && cp constraints/eco/$$level.*sdc $$to/constraints/eco/ || exit 1;; \
 	    1000|b0|b1) \
 	      mkdir -p $$to/constraints/1000 && cp constraints/1000/$$level*.sdc $$to/constraints/1000/ || exit 1;; \
@@ -185,6 +193,8 @@ handoff: gds views gds-spondee_scu views-spondee_scu eco eco-spondee_scu grade b
 	    b1)   mkdir -p $$scripts && cp flow/lib/metal_eco.tcl flow/spondee_scu/b1_slverr.tcl flow/stepping_b.mk $$scripts/ || exit 1;; \
 	    compact) mkdir -p $$scripts && cp flow/compact.mk flow/lib/spare_cluster.tcl flow/lib/spare_sites.py $$scripts/ || exit 1; \
 	          for level in $(LEVELS); do cp flow/$$level/compact.tcl $$scripts/$${level}_compact.tcl || exit 1; done;; \
+	    rf64) mkdir -p $$scripts && cp flow/rf64.mk flow/lib/spare_cluster.tcl flow/lib/spare_sites.py flow/lib/sram_paths.tcl \
+	            flow/scu_bank/rf64.tcl flow/spondee_scu/rf64.tcl $$scripts/ || exit 1;; \
 	  esac; \
 	done
 	@echo "hand-off views in $(HANDOFF)"

@@ -10,22 +10,24 @@ HANDOFF_SDC_CORNERS := SS FF
 HANDOFF_SDC_LIMIT   := 1.0
 SIGNOFF_SDC_TCL     := /opt/signoff/sdc.tcl
 
-# Layouts, partition views and constraints of each revision, the compact
-# derivative last. A smaller list on the command line writes and compares
-# only those revisions.
-HANDOFF_SDC_REVISIONS   := base 900 1000 b0 b1 compact
+# Layouts, partition views and constraints of each revision, the derivatives
+# last. A smaller list on the command line writes and compares only those
+# revisions.
+HANDOFF_SDC_REVISIONS   := base 900 1000 b0 b1 compact rf64
 HANDOFF_LAYOUTS_base    := $(BUILD)
 HANDOFF_LAYOUTS_900     := $(BUILD)/eco
 HANDOFF_LAYOUTS_1000    := $(BUILD)/1000
 HANDOFF_LAYOUTS_b0      := $(BUILD)/b0
 HANDOFF_LAYOUTS_b1      := $(BUILD)/b1
 HANDOFF_LAYOUTS_compact := $(BUILD)/compact/eco
+HANDOFF_LAYOUTS_rf64    := $(BUILD)/rf64/eco
 HANDOFF_SOURCE_base     := constraints
 HANDOFF_SOURCE_900      := constraints/eco
 HANDOFF_SOURCE_1000     := constraints/1000
 HANDOFF_SOURCE_b0       := constraints/1000
 HANDOFF_SOURCE_b1       := constraints/1000
 HANDOFF_SOURCE_compact  := constraints/compact
+HANDOFF_SOURCE_rf64     := constraints/eco
 
 # B1 changes the top alone, which stands among B0's partitions
 HANDOFF_LEVELS_b1     := spondee_scu

@@ -49,6 +49,15 @@ step function-spondee_scu_b1 signoff run signoff/spondee_scu_b1.toml --only lock
 grep -E "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)|^ +(fail|error)" $LOG/function-spondee_scu_b1.log \
   | sed 's/^/        /'
 
+# The split-memory derivative's bench on its own RTL, its wrapper against the
+# released one, and the released netlists byte for byte
+step function-scu_bank_rf64 signoff run signoff/scu_bank_rf64.toml --only lock,design,bench -j 4 \
+  --out $LOG/signoff-function-scu_bank_rf64
+grep -E "^(PASS|FAIL|ERROR|OPEN|SIGNOFF)|^ +(fail|error)" $LOG/function-scu_bank_rf64.log \
+  | sed 's/^/        /'
+step rf64-wrapper make check-rf64-wrapper check-rf64-wrapper-bad check-rf64-shift-clocks check-rf64-shift-clocks-bad
+step rf64-netlists make check-rf64-netlists THREADS=$THREADS
+
 # ---------------------------------------------------------------- flow through placement
 step place make place-scu_bank place-scu_dist THREADS=$THREADS
 step equiv-scu_bank make equiv-layout-scu_bank THREADS=$THREADS
@@ -59,9 +68,15 @@ step check-floorplan-bad make check-floorplan-bad THREADS=$THREADS
 step compact-place make compact-place THREADS=$THREADS
 step compact-check-floorplan make compact-check-floorplan-scu_bank compact-check-floorplan-scu_dist THREADS=$THREADS
 
+# The split-memory derivative's bank, placed with its own settings
+step rf64-place make rf64-place-scu_bank THREADS=$THREADS
+step rf64-check-floorplan make rf64-check-floorplan-scu_bank THREADS=$THREADS
+
 # ---------------------------------------------------------------- constraints before routing
 step early-scu_bank signoff run signoff/scu_bank.toml --early build/scu_bank/4_place.def --out $LOG/early-scu_bank
 step early-scu_dist signoff run signoff/scu_dist.toml --early build/scu_dist/4_place.def --out $LOG/early-scu_dist
+step early-scu_bank_rf64 signoff run signoff/scu_bank_rf64.toml --early build/rf64/scu_bank/4_place.def \
+  --out $LOG/early-scu_bank_rf64
 step synth-spondee_scu make synth-spondee_scu THREADS=$THREADS
 step early-spondee_scu signoff run signoff/spondee_scu.toml --early build/spondee_scu/synth/synth.v --out $LOG/early-spondee_scu
 

@@ -10,12 +10,10 @@ synth = "build/scu_dist/synth/synth.v"
 def   = "build/rf64/eco/scu_dist/final/scu_dist.def"
 gds   = "build/rf64/eco/scu_dist/final/scu_dist.gds"
 
-# ---------------------------------------------------------------- frozen B0 layout
-# The derivative takes stepping B0's routed layout whole, spares and all, as
-# its hard partition, so nothing of it may differ.
-[frozen]
-start = "build/b0/scu_dist/final/scu_dist.def"
-keep  = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# ---------------------------------------------------------------- B0's layout
+# No [frozen] table: the derivative takes stepping B0's routed layout whole,
+# spares and all, as its hard partition. Its DEF and GDS are copies of B0's,
+# whose hashes release 1.2 lists.
 
 # ---------------------------------------------------------------- memories
 # The bench runs the whole unit, so the banks' SRAMs need their model here too.

@@ -28,7 +28,12 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $view
   }
 }
-foreach macro $macro_cells {
+# The register files are those that the final netlist holds, since a
+# derivative's bank may hold another than the level's settings name.
+set netlist_file [open $layout/$level.v]
+set register_files [lsort -unique [regexp -all -inline {\mfakeregfile_\w+} [read $netlist_file]]]
+close $netlist_file
+foreach macro $register_files {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 foreach partition $partition_cells {

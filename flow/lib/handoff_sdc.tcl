@@ -42,7 +42,7 @@ set reasons {
     "Asynchronous resets, bounded to 60% of a core period from the pins to their first synchronizer stage."
   {^set_false_path -hold -from axi_rst_n rst_n$}
     "Asynchronous resets have no hold relation."
-  {^set_timing_derate -cell_delay -(early|late) \S+ fakeregfile_128x64/fakeregfile_128x64$}
+  {^set_timing_derate -cell_delay -(early|late) \S+ (fakeregfile_\w+)/\2$}
     "The SRAM has a typical view only, so its delays carry twice the derate."
 }
 set needs_reason {create_generated_clock set_case_analysis set_max_delay set_min_delay
