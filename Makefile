@@ -46,6 +46,7 @@ include tools/tools.mk
 -include flow/stepping_b.mk
 -include flow/compact.mk
 -include flow/rf64.mk
+-include flow/drop_trace.mk
 -include flow/handoff_sdc.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk
