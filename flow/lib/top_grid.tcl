@@ -32,6 +32,33 @@ set pair [expr {2 * $strap_width + $strap_spacing}]
 set strap_offset [expr {([tcl::mathfunc::min {*}$reserved] - [[$block getCoreArea] xMin]) / $micron \
   + $reserved_width + ($gap - $pair) / 2.0}]
 
+# The sign-off's drop analysis draws a partition's current at the middle of
+# its supply pins, so a pair centred there feeds both rails of the banks
+# alike. The pairs move together, and each must stay inside its gap.
+if {$strap_pair_on_banks} {
+  set bank ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "scu_bank"} {
+      set bank $inst
+      break
+    }
+  }
+  if {$bank eq ""} {
+    error "the grid centres a strap pair on the banks, but there is no bank"
+  }
+  set box [$bank getBBox]
+  set bank_middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron - [[$block getCoreArea] xMin] / $micron}]
+  set pair_middle [expr {$strap_offset + ($strap_width + $strap_spacing) / 2.0}]
+  set shift [expr {$bank_middle - $pair_middle}]
+  set shift [expr {$shift - round($shift / $reserved_pitch) * $reserved_pitch}]
+  if {abs($shift) > ($gap - $pair) / 2.0 - $strap_width / 2.0} {
+    error [format "a strap pair over the banks' middle would leave its gap (shift %.3f um)" $shift]
+  }
+  set strap_offset [expr {$strap_offset + $shift}]
+  puts [format "M7 strap pairs moved %.3f um to centre one on the banks' middle at x = %.3f um" \
+    $shift [expr {$bank_middle + [[$block getCoreArea] xMin] / $micron}]]
+}
+
 # pdngen's default V6 arrays stand their cuts closer than the deck allows
 # between M6 and M7, so those vias get an explicit cut pitch
 set v6_cut_pitch 0.078

@@ -10,6 +10,12 @@ set die_width            256.0
 set die_height           256.0
 set bank_keep_out        1
 
+# ---------------------------------------------------------------- power grid
+# The compact top's VSS straps stood 0.49 um from its banks' pin middle and
+# its VDD straps 1.58 um, which made the VDD drop at the banks 2.6 times the
+# VSS drop. One pair is centred over the banks' middle instead.
+set strap_pair_on_banks  1
+
 # ---------------------------------------------------------------- placement
 # The ring stops' flops are held in their global placement while the stage
 # repairs around them, as in the compact derivative.

@@ -42,6 +42,11 @@ set reserved_layer       M7
 set reserved_width       4.8
 set reserved_pitch       14.4
 
+# ---------------------------------------------------------------- power grid
+# M7 strap pairs centred in the gaps between stripes, or moved together so
+# that one pair stands over the middle of the banks
+set strap_pair_on_banks  0
+
 # ---------------------------------------------------------------- scan
 # The top stitches its own flops into chains 20 to 23; chains 0 to 19 pass
 # through to the partitions as the RTL connects them.
