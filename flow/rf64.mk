@@ -204,3 +204,38 @@ rf64-check-floorplan-$(TOP_LEVEL): $(RF64_TOP)/4_place.def
 
 .PHONY: rf64-place-$(TOP_LEVEL) rf64-route-$(TOP_LEVEL) rf64-finish-$(TOP_LEVEL) \
         rf64-eco-round-$(TOP_LEVEL) rf64-eco-$(TOP_LEVEL) rf64-check-floorplan-$(TOP_LEVEL)
+
+# ---------------------------------------------------------------- pictures
+# Small pictures of the derivative's final layouts and of the bank's
+# floorplan trials at legal placement, trial 1 being the chosen one
+RF64_PICTURES := $(foreach level,scu_bank $(TOP_LEVEL),runs/images/rf64_$(level).png) \
+                 $(foreach trial,1 $(RF64_TRIALS),runs/images/rf64_bank_trial_$(trial).png)
+
+rf64-pictures: $(RF64_PICTURES)
+
+runs/images/rf64_scu_bank.png: $(RF64_ECO)/scu_bank/final/scu_bank.def flow/lib/picture.tcl
+	LEVEL=scu_bank VARIANT=rf64 DEF=$< IMAGE=$@ IMAGE_PIXELS=480 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_RUN) flow/lib/picture.tcl > $(RF64_ECO)/scu_bank/picture.log 2>&1
+
+define rf64_trial_picture
+runs/images/rf64_bank_trial_$(1).png: $(2)/4_place.def flow/lib/picture.tcl
+	LEVEL=scu_bank VARIANT=$(3) DEF=$$< IMAGE=$$@ IMAGE_PIXELS=480 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_RUN) flow/lib/picture.tcl > $(2)/trial_picture.log 2>&1
+endef
+$(foreach trial,$(RF64_TRIALS),$(eval $(call rf64_trial_picture,$(trial),$(RF64_BUILD)/trial_$(trial)/scu_bank,rf64_trial_$(trial))))
+$(eval $(call rf64_trial_picture,1,$(RF64_BUILD)/scu_bank,rf64))
+
+runs/images/rf64_$(TOP_LEVEL).png: $(RF64_TOP_ECO)/final/$(TOP_LEVEL).def flow/lib/top_picture.tcl $(RF64_TOP_VIEWS)
+	LEVEL=$(TOP_LEVEL) VARIANT=rf64 DEF=$< IMAGE=$@ IMAGE_PIXELS=480 PARTITION_BUILD=$(RF64_ECO) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/lib/top_picture.tcl > $(RF64_TOP_ECO)/picture.log 2>&1
+
+.PHONY: rf64-pictures
+
+# ---------------------------------------------------------------- macro clock gating power
+# The bank's power on the workload as signed off, with its macro clocks
+# gated, and estimated with every macro clock running, from the same run's
+# activity and the kit's energy per clock edge
+rf64-gating-power: scripts/gating_power.py
+	@$(PYTHON_EXE) scripts/gating_power.py --run $(BUILD)/signoff/scu_bank_rf64
+
+.PHONY: rf64-gating-power
