@@ -54,7 +54,7 @@ include tools/tools.mk
 
 # ---------------------------------------------------------------- sign-off
 SIGNOFF_CI_CHECKS := lock,design,bench,mutants,coverage
-SIGNOFF_JOBS      ?= 8
+SIGNOFF_JOBS      ?= 5
 RECORD            ?=
 
 # Every level of every revision from its sources to GDS: the 870 MHz base,
@@ -75,11 +75,7 @@ signoff:
 	$(MAKE) rf64 || failed="$$failed rf64-layout"; \
 	$(MAKE) check-layout-hashes || failed="$$failed layout-hashes"; \
 	$(MAKE) check-rf64-netlists || failed="$$failed released-netlists"; \
-	for config in $(LEVELS) $(addsuffix _900,$(LEVELS)) $(addsuffix _1000,$(LEVELS)) \
-	              $(addsuffix _b0,$(LEVELS)) spondee_scu_b1 $(addsuffix _compact,$(LEVELS)) \
-	              $(addsuffix _rf64,$(LEVELS)); do \
-	  signoff run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) $(RECORD) || failed="$$failed $$config"; \
-	done; \
+	$(MAKE) signoff-configs || failed="$$failed sign-off"; \
 	$(MAKE) own-checks || failed="$$failed own-checks"; \
 	$(MAKE) own-checks-eco || failed="$$failed own-checks-eco"; \
 	$(MAKE) own-checks-1000 || failed="$$failed own-checks-1000"; \
@@ -88,6 +84,29 @@ signoff:
 	$(MAKE) own-checks-compact || failed="$$failed own-checks-compact"; \
 	$(MAKE) own-checks-rf64 || failed="$$failed own-checks-rf64"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+# The nineteen configurations, SIGNOFF_PARALLEL at a time, each with
+# SIGNOFF_JOBS threads and a log of its own in build/signoff-logs. Every
+# partition's run comes before any top's, which reads the partitions' reports.
+SIGNOFF_PARALLEL   ?= 3
+SIGNOFF_PARTITIONS := $(foreach suffix,_ _900 _1000 _b0 _compact _rf64,$(patsubst %_,%,$(addsuffix $(suffix),scu_bank scu_dist)))
+SIGNOFF_TOPS       := $(foreach suffix,_ _900 _1000 _b0 _compact _rf64,$(patsubst %_,%,spondee_scu$(suffix))) spondee_scu_b1
+
+signoff-configs:
+	@mkdir -p $(BUILD)/signoff-logs
+	@for group in "$(SIGNOFF_PARTITIONS)" "$(SIGNOFF_TOPS)"; do \
+	  printf '%s\n' $$group | xargs -P $(SIGNOFF_PARALLEL) -I CONFIG sh -c \
+	    'signoff run signoff/CONFIG.toml --release -j $(SIGNOFF_JOBS) $(RECORD) > $(BUILD)/signoff-logs/CONFIG.log 2>&1; \
+	     grep -h "^SIGNOFF" $(BUILD)/signoff-logs/CONFIG.log || echo "CONFIG: no verdict"'; \
+	done
+	@failed=""; \
+	for config in $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS); do \
+	  grep -q "^SIGNOFF PASS" $(BUILD)/signoff-logs/$$config.log || failed="$$failed $$config"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-configs: failed:$$failed"; exit 1; fi; \
+	echo "signoff-configs: $(words $(SIGNOFF_PARTITIONS) $(SIGNOFF_TOPS)) configurations passed"
+
+.PHONY: signoff-configs
 
 # ---------------------------------------------------------------- spare places
 # The cluster places of each level in B0, and the spares that B1 took,

@@ -283,3 +283,102 @@ following table gives the findings and risks.
      - Medium, spares
      - The top's plan counts the die's pins with its placed cells.
      - Spare check of the compact top, reach item
+
+
+4 Review of the Split-Memory Derivative
+=======================================
+
+The split-memory derivative's plan was reviewed against the requirements, its
+limits, its modes and ordinary operation by a reviewer who had no part in it.
+The review found S1 to S3, each fixed in the plan or the limits. Rows S4 to S7
+are the derivative's own risks and the trace of the compact top's drop, each
+answered by a run. The derivative's run record is
+``runs/2026-12-22-split-memory-derivative.rst``. The following table gives the
+findings and risks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The worst SRAM path of the 900 MHz bank (+47.7 ps with the SRAM
+       derate) runs from the tag read data through the probe's compare to the
+       read enable and address. A macro read-clock gate enabled from that
+       enable needs about 60 ps of setup ahead of a delayed clock, which with
+       a decode gate and the new read multiplexer leaves about -27 ps.
+     - High, timing
+     - Each read-clock gate's enable is decoded from registers alone, as a
+       superset of the reads (the pick register's valid and index bit 6, and
+       the probe lookup's). The late read enable stays on the macros'
+       ``ren_in``, and the write clocks are gated from the allocation
+       registers.
+     - ``make rf64-sram-paths`` on the routed bank at SS: every macro gate's
+       enable with 358 ps or more, the tag read data to the read address
+       +113.8 ps; sign-off ``slack`` of ``scu_bank_rf64``
+   * - S2
+     - With the released wrapper's ports the eight macro clock gates of a bank
+       get a test enable tied low, so in scan shift the macro clocks follow
+       enables from flops that change at every shift edge.
+     - High, test
+     - The derivative's wrapper has a ``test_mode`` port, connected in
+       ``scu_bank`` under ``SCU_RF64``, and every released level's synthesis
+       stays byte for byte the same.
+     - ``make check-rf64-shift-clocks`` (every macro clock pin pulses on each
+       shift edge; its bad case with the test enable tied low fails);
+       ``make check-rf64-netlists``; the scan shift simulation of every chain
+       in ``make own-checks-rf64``
+   * - S3
+     - The die is (w + 63)(4h + 26) for banks of w x h = 11,100 um2. A goal of
+       66,600 um2 was met first by 175 um banks, 63.4 um tall, in a
+       238 x 279.7 um die, 17.5% taller than wide.
+     - Medium, floorplan
+     - The top's goal is 66,100 um2, which needs banks about 184 um wide or
+       wider. The banks are 193 x 57.5 um and the die 256 x 256 um.
+     - ``near-square`` item of the top's floorplan check (its bad case, a die
+       17.5% taller than wide, fails); the bank trials at 193 um
+   * - S4
+     - Macro pin faces. The four macros carry 832 signal pins a bank on their
+       28 um west faces, at pitches down to 0.096 um against 0.144 um on the
+       128-word macro.
+     - Medium, routing
+     - Three arrangements were placed and routed globally. The macros stand
+       upright in a row, each pin face with an 8 um channel of its own.
+     - Bank trials in the run record (overflow 25, 34 and 49 gcell edges, all
+       in the entry logic and none at the faces); sign-off ``routing``,
+       ``drc`` and ``lvs`` of ``scu_bank_rf64``
+   * - S5
+     - The SRAM path with the multiplexer. The read data pass a 2:1
+       multiplexer after the macro, and the read and write addresses and
+       enables fan out to two macros.
+     - Medium, timing
+     - The multiplexer's select is a flop, loaded with the read address bit 6
+       at each read, not decoded after the macro.
+     - ``make rf64-sram-paths`` (tag read data through the multiplexer and the
+       compare to the read address, +113.8 ps at SS); the wrapper lockstep
+       simulation ``make check-rf64-wrapper`` and its two bad cases
+   * - S6
+     - Drop at sixteen macros. The block draws about 150 mW with its macro
+       clocks running and about 111 mW gated, against 87 mW in the released
+       block, and the released top's grid gave 1.82% at 87 mW.
+     - Medium, power
+     - The macro clocks are gated, and the top's M7 strap pairs are moved so
+       that one pair stands over the banks' pin middle (S7).
+     - Sign-off ``power`` and ``ir`` of each ``_rf64`` configuration;
+       ``make rf64-gating-power``; summed drop per rail in
+       ``make own-checks-rf64``
+   * - S7
+     - The compact top's VDD drop (0.949%) was 2.6 times its VSS drop
+       (0.366%), with the cause left open in release 1.3.
+     - Low, power
+     - Traced: the sign-off's analysis draws a bank's current at the middle
+       of its supply pins, where the nearest VSS strap stood 0.49 um away and
+       the nearest VDD strap 1.58 um (a factor of 2.33), and a compact bank
+       has ten VSS pin strips against nine VDD (1.11). The compact top's grid
+       stands as released; the derivative's top centres a pair on the banks.
+     - ``make drop-trace-compact`` and ``make drop-trace-rf64``, with their
+       drop maps per rail

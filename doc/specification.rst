@@ -1036,3 +1036,175 @@ the fewest points of a 5 um lattice on its rows that bring every placed cell,
 and every pin of the die, within 26 um. The die's pins are counted because the
 port buffers and their hold buffers are placed beside them after the
 clusters, and 4 um are left for the spread of a cluster's cells.
+
+
+18 Split-Memory Derivative
+==========================
+
+The split-memory derivative carries stepping B's function at 900 MHz to a chip
+whose memory set offers the 64-word register file ``fakeregfile_64x64`` and
+not the 128-word one. ``ENTRIES`` stays at 128, and every port, function and
+final target of the released block holds. Each 128 x 64 array is built from
+two 64-word macros, four in a bank and sixteen in the block. The derivative's
+RTL is the released RTL with the define ``SCU_RF64`` and a second source file
+of the SRAM wrapper; its layout is made by the released flow, driven by its
+own settings (``flow/LEVEL/rf64.tcl``, ``make rf64``), with the 900 MHz
+constraints of ``constraints/eco``.
+
+18.1 Memories
+-------------
+
+``fakeregfile_64x64`` is 8.36 x 28.0 um with one read and one write port of 64
+words of 64 bits. Its 208 signal pins stand on M4 along its 28 um west face at
+pitches down to 0.096 um, and its supply pins are on M4. The project keeps its
+own simulation model of it, as of the 128-word macro (section 10).
+
+The wrapper ``scu_sram_1r1w_128x64`` of the derivative
+(``rtl/bank/rf64/scu_sram_1r1w_128x64.sv``) keeps the released module name and
+ports, and adds ``test_mode`` and ``read_clock_enable[1:0]``. Only the
+derivative's design files list it. The following table gives its structure.
+
+=========================  ==================================================================
+Part                       Function
+=========================  ==================================================================
+Low macro                  Words 0 to 63
+High macro                 Words 64 to 127
+Write enable               ``write_enable`` to the macro that ``write_address[6]`` selects
+Read enable                ``read_enable`` to the macro that ``read_address[6]`` selects
+Read select                A flop loaded with ``read_address[6]`` at each edge with
+                           ``read_enable`` high; it selects the macro whose data leave
+Read clock gate            One a macro, enabled by ``read_clock_enable`` of its half
+Write clock gate           One a macro, enabled by the decoded write enable of its half
+=========================  ==================================================================
+
+The read data therefore hold their value between reads, as the 128-word
+macro's do, and a read and a write at one edge behave as in section 10. Every
+clock gate takes ``test_mode`` as its test enable, so every macro clock runs in
+scan shift, and the select flops are scan flops like any other.
+
+A read-clock gate's enable must not come from the late read enable, which ends
+the bank's worst SRAM path, from the tag read data through the probe's compare
+to the read grant. Under ``SCU_RF64`` the probe unit decodes each half's enable
+from registers alone, as a superset of the reads that the half can take:
+
+- half 0: ``pick_pending & ~pick_index[6] | lookup_valid & lookup_read & ~lookup_index[6]``
+- half 1: ``pick_pending & pick_index[6] | lookup_valid & lookup_read & lookup_index[6]``
+
+The late ``read_enable`` stays on each macro's ``ren_in``. The write enable and
+address come from the allocation registers (``input_valid`` and
+``alloc_index``), so each write clock gate takes the decoded write enable.
+
+The bank's behaviour at its ports is the same cycle for cycle as the released
+bank's. The released levels' synthesized netlists are unchanged by the define
+and the new ports, byte for byte.
+
+18.2 Targets
+------------
+
+Every target of sections 14 and 15 holds for the derivative at 900 MHz, with
+the exceptions in the following table.
+
+=============================  ==========================  ==========================
+Target                         Released revisions          Split-memory derivative
+=============================  ==========================  ==========================
+Bank outline                   10,150 um2                  11,100 um2 at most
+Distribution outline           7,470 um2                   7,470 um2
+Die                            61,404 um2                  66,100 um2 at most, near
+                                                           square
+Macro power                    3 mW a 128-word macro       3 mW a 64-word macro
+Spare cells                    Added in B0 after routing   Placed with the standard
+                                                           cells before the tree; B0's
+                                                           in the distribution
+                                                           partition
+=============================  ==========================  ==========================
+
+The starting utilization stays at 48% in a bank and 50% in the distribution
+partition, and the drop shares at 2% at the top and 1% in each partition. Near
+square is read as a longer side at most 10% over the shorter one, which the
+released 238 x 258 um die meets at 8.4%.
+
+18.3 Outlines
+-------------
+
+The following table gives the outlines. Utilization counts cells, tap cells and
+macros against the core, as in section 14.2.
+
+=============================  ============  ============  =============  =============
+Object                         Size (um)     Area (um2)    At floorplan   After placing
+=============================  ============  ============  =============  =============
+Die                            256 x 256     65,536        81.3% (1)      81.4% (1)
+``u_bank0`` to ``u_bank3``     193 x 57.5    11,098        47.6%          49.5%
+``u_dist``                     45 x 166      7,470         50.1%          52.5%
+=============================  ============  ============  =============  =============
+
+(1) With the partitions counted whole, as the top's floorplan check counts them.
+
+The sizes follow from the synthesized area and the column of banks:
+
+- A bank holds 4,155 um2 of scan-swapped cells, 936 um2 of macros and 40 um2
+  of tap cells, which need 5,131 / 0.48 = 10,690 um2 of core. The 193 x 57.5
+  um outline gives 10,778 um2 of core, 47.6%.
+- The die is (4 + 45 + 10 + w + 4) x (4 + 4h + 3 x 6 + 4) for banks of w x h.
+  With w x h = 11,100 um2 the die is square at w = 193 um, where h = 57.5 um
+  and the die is 256 x 256 um, within the 66,100 um2 goal. Narrower banks make
+  a taller die: at w = 175 um it is 238 x 280 um, 17.5% taller than wide.
+- The distribution partition's netlist is the released one, and B0's routed
+  layout of it is used whole (section 18.5).
+
+18.4 Bank Interior
+------------------
+
+Three arrangements of the four macros were placed and routed globally before
+the clock tree, as the derivative's run record gives: four upright in a row,
+two pairs back to back, and turned along the north and south edges. In every
+one the overflow lay in the entry logic west of the macros, not at their pin
+faces, and the placed miss lay on the pick loop, which the clock-tree stage's
+repair closes. The row had the least overflow and is kept.
+
+The four macros stand upright in R0, pins facing west, from west to east the
+tag SRAM's low and high halves and the data SRAM's low and high halves, 8 um
+apart, centred 75% of the way east and centred north to south. Each pin face
+looks into a channel of its own, or on to the entry logic for the western
+one. The 28 um tall macros leave about 12 um of rows above and below the row
+outside their halos, and 16.6 um of rows east of it, of which the retire
+region takes the 5.3 um next to the east edge. The bank's clock, reset, test and scan pins stand together at
+the west end of its south edge, as in the compact bank (section 17.3).
+
+The tree reaches each macro clock pin through its clock gate. The gate is a
+sink of the register tree, so no macro is hung on a leaf as the 128-word
+macros are (section 11).
+
+18.5 Distribution Partition
+---------------------------
+
+The distribution partition's netlist does not change, so stepping B0's routed
+layout of it is the derivative's hard partition, with its spare cells. It was
+signed off at 1.0 GHz with 60% of the period outside its ``elem_valid`` inputs;
+at 900 MHz it meets the released 70% budgets with 23 ps to spare. Its views
+are written anew from the 900 MHz constraints.
+
+18.6 Top Floorplan and Supply
+-----------------------------
+
+The top keeps the places, regions and pins of sections 14.2 and 14.4 in the
+256 um die: banks in a column on the east edge with retire ports in slice
+order, element lanes and probes on the west, watermark and AXI4-Lite north,
+clock, reset and scan south. The channels are 10 um between the distribution
+partition and the banks and 6 um between banks. The M7 reservation keeps 18
+stripes of 4.8 um on the 14.4 um pitch. As in the compact top (section 17.5),
+no top cell stands in the channels between banks or along the north and south
+edges over the column, and the ring stops' flops keep their places.
+
+The M7 strap pairs of section 14.6 are moved together so that one pair stands
+over the middle of the banks, 1.02 um west of their place centred in the gaps.
+The sign-off's drop analysis draws a partition's current at the middle of its
+supply pins, so a pair centred there feeds both rails of the banks alike.
+
+18.7 Spare Cells
+----------------
+
+The clusters are placed on the legal placement of each new level, before the
+clock tree, as in section 17.6. A bank takes a grid of 10 columns by 3 rows,
+and the top the fewest points of a 5 um lattice that bring every placed cell
+and every pin of the die within 26 um. The distribution partition carries
+B0's clusters.

@@ -84,6 +84,23 @@ scu_bank_compact,setup_slack_ns,0.06365
 scu_bank_compact,synth_cells,22769
 scu_bank_compact,timed_endpoints,28448
 scu_bank_compact,wire_length_um,210534
+scu_bank_rf64,bench_cycles,6863
+scu_bank_rf64,bench_elem_per_cycle,4
+scu_bank_rf64,bench_probe_latency,8
+scu_bank_rf64,bench_probe_per_cycle,4
+scu_bank_rf64,bench_retire_per_cycle,4
+scu_bank_rf64,cell_area_um2,4697.91
+scu_bank_rf64,core_area_um2,10778
+scu_bank_rf64,die_area_um2,11097.5
+scu_bank_rf64,excepted_endpoints,0
+scu_bank_rf64,exceptions,4
+scu_bank_rf64,hold_slack_ns,0.011845
+scu_bank_rf64,period_ns,1.1111
+scu_bank_rf64,power_mw,21.5073
+scu_bank_rf64,setup_slack_ns,0.061598
+scu_bank_rf64,synth_cells,22822
+scu_bank_rf64,timed_endpoints,28772
+scu_bank_rf64,wire_length_um,244570
 scu_dist,bench_cycles,6863
 scu_dist,bench_elem_per_cycle,4
 scu_dist,bench_probe_latency,8
@@ -169,6 +186,23 @@ scu_dist_compact,setup_slack_ns,0.021807
 scu_dist_compact,synth_cells,19779
 scu_dist_compact,timed_endpoints,23516
 scu_dist_compact,wire_length_um,200712
+scu_dist_rf64,bench_cycles,6863
+scu_dist_rf64,bench_elem_per_cycle,4
+scu_dist_rf64,bench_probe_latency,8
+scu_dist_rf64,bench_probe_per_cycle,4
+scu_dist_rf64,bench_retire_per_cycle,4
+scu_dist_rf64,cell_area_um2,4175.49
+scu_dist_rf64,core_area_um2,7230.66
+scu_dist_rf64,die_area_um2,7470
+scu_dist_rf64,excepted_endpoints,0
+scu_dist_rf64,exceptions,4
+scu_dist_rf64,hold_slack_ns,0.007559
+scu_dist_rf64,period_ns,1.1111
+scu_dist_rf64,power_mw,4.52673
+scu_dist_rf64,setup_slack_ns,0.022957
+scu_dist_rf64,synth_cells,19779
+scu_dist_rf64,timed_endpoints,23516
+scu_dist_rf64,wire_length_um,228529
 spondee_scu,bench_cycles,6863
 spondee_scu,bench_elem_per_cycle,4
 spondee_scu,bench_probe_latency,8
@@ -277,3 +311,21 @@ spondee_scu_compact,setup_slack_ns,0.103087
 spondee_scu_compact,synth_cells,4878
 spondee_scu_compact,timed_endpoints,9772
 spondee_scu_compact,wire_length_um,87587.6
+spondee_scu_rf64,bench_cycles,6863
+spondee_scu_rf64,bench_elem_per_cycle,4
+spondee_scu_rf64,bench_probe_latency,8
+spondee_scu_rf64,bench_probe_per_cycle,4
+spondee_scu_rf64,bench_retire_per_cycle,4
+spondee_scu_rf64,cell_area_um2,1114.17
+spondee_scu_rf64,core_area_um2,64963.8
+spondee_scu_rf64,die_area_um2,65536
+spondee_scu_rf64,excepted_endpoints,4
+spondee_scu_rf64,exceptions,10
+spondee_scu_rf64,hold_slack_ns,0.014718
+spondee_scu_rf64,max_delays_ns,0.667
+spondee_scu_rf64,period_ns,1.1111
+spondee_scu_rf64,power_mw,92.9436
+spondee_scu_rf64,setup_slack_ns,0.112251
+spondee_scu_rf64,synth_cells,4878
+spondee_scu_rf64,timed_endpoints,9772
+spondee_scu_rf64,wire_length_um,87693.5

@@ -6,7 +6,7 @@
 # 193 x 57.5 um holds the cells, taps and four 64-word macros at 48%, and
 # four such banks make a square top. The macros stand upright in a row, pins
 # west, next to the retire region as in the compact bank; each pin face has a
-# channel of its own, and 19 um of rows stay east of the row for a tapped
+# channel of its own, and 16.6 um of rows stay east of the row for a tapped
 # row piece and the retire region.
 set die_width             193.0
 set die_height            57.5
