@@ -214,7 +214,8 @@ handoff: gds views gds-spondee_scu views-spondee_scu eco eco-spondee_scu grade b
 	    compact) mkdir -p $$scripts && cp flow/compact.mk flow/lib/spare_cluster.tcl flow/lib/spare_sites.py $$scripts/ || exit 1; \
 	          for level in $(LEVELS); do cp flow/$$level/compact.tcl $$scripts/$${level}_compact.tcl || exit 1; done;; \
 	    rf64) mkdir -p $$scripts && cp flow/rf64.mk flow/lib/spare_cluster.tcl flow/lib/spare_sites.py flow/lib/sram_paths.tcl \
-	            flow/scu_bank/rf64.tcl flow/spondee_scu/rf64.tcl $$scripts/ || exit 1;; \
+	            $$scripts/ || exit 1; \
+	          for level in scu_bank spondee_scu; do cp flow/$$level/rf64.tcl $$scripts/$${level}_rf64.tcl || exit 1; done;; \
 	  esac; \
 	done
 	@echo "hand-off views in $(HANDOFF)"

@@ -475,10 +475,12 @@ includes these. The drops rest on that estimate (section 10).
 ``make handoff`` builds the views of every level of the five layouts and
 gathers each level's into ``build/handoff/REVISION/LEVEL/``, where REVISION is
 ``base`` for the 870 MHz base, ``900`` for the 900 MHz ECO revision,
-``1000`` for the 1.0 GHz grade, ``b0`` and ``b1`` for stepping B, and
-``compact`` for the compact derivative (section 12). They are built from
+``1000`` for the 1.0 GHz grade, ``b0`` and ``b1`` for stepping B,
+``compact`` for the compact derivative (section 12) and ``rf64`` for the
+split-memory derivative (section 13). They are built from
 ``build/LEVEL/``, ``build/eco/LEVEL/``, ``build/1000/LEVEL/``,
-``build/b0/LEVEL/`` and ``build/compact/eco/LEVEL/``, with B1's top from
+``build/b0/LEVEL/``, ``build/compact/eco/LEVEL/`` and
+``build/rf64/eco/LEVEL/``, with B1's top from
 ``build/b1/spondee_scu/`` among B0's partitions. The SPEF files come from the sign-off runs, so ``make handoff``
 follows ``make signoff``. The following table gives the
 files of one level, with paths under its folder. The partitions' folders are
@@ -531,6 +533,12 @@ Source constraints       compact   ``constraints/compact/LEVEL.sdc``,        The
 Derivative settings      compact   ``compact.mk``, ``LEVEL_compact.tcl``,    The derivative's flow settings and its spare
                                    ``spare_cluster.tcl``,                    placement, in
                                    ``spare_sites.py``                        ``build/handoff/compact/scripts/``
+Source constraints       rf64      ``constraints/eco/LEVEL.sdc``,            The 900 MHz constraints, as for ``900``
+                                   ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+Derivative settings      rf64      ``rf64.mk``, ``scu_bank_rf64.tcl``,       The derivative's flow settings, spare
+                                   ``spondee_scu_rf64.tcl``,                 placement and SRAM path report, in
+                                   ``spare_cluster.tcl``,                    ``build/handoff/rf64/scripts/``
+                                   ``spare_sites.py``, ``sram_paths.tcl``
 =======================  ========  ========================================  ==============================================
 
 9.1 Standalone Constraints
@@ -997,3 +1005,157 @@ at 30 um, where 2% allows 15.
 ``make handoff`` gathers the derivative in ``build/handoff/compact`` as it does
 the other revisions (section 9), with the constraints of
 ``constraints/compact`` and the derivative's settings.
+
+
+13 Split-Memory Derivative
+==========================
+
+The split-memory derivative is stepping B at 900 MHz for a chip whose memory
+set offers the 64-word register file ``fakeregfile_64x64`` and not the
+128-word one. Each bank holds four such macros, and the block sixteen. Its
+function, registers, pins by interface and edge, clocks, resets, scan
+chains, port budgets at the block's edge and constraints are those of the
+released block at 900 MHz with stepping B's register map (section 11.1), so
+the chip integrates it as it does the 900 MHz revision. Its banks and top are
+laid out anew in a square die, and its distribution partition is B0's layout,
+so its LEF, timing views, GDS and the figures of this section are its own.
+The figures come from the derivative's sign-off runs and its run record
+(``runs/2026-12-22-split-memory-derivative.rst``).
+
+13.1 Outline and Pins
+---------------------
+
+The following table gives the outlines and places.
+
+=============================  ============  =====================================================
+Object                         Size (um)     Place (lower left, um)
+=============================  ============  =====================================================
+Die                            256 x 256     Origin
+``u_bank0`` to ``u_bank3``     193 x 57.5    x = 58.992, y = 194.496, 130.992, 67.488 and 3.984
+``u_dist``                     45 x 166      x = 3.984, y = 45.024, 10.008 um from the banks
+=============================  ============  =====================================================
+
+The pins stand on the edges of section 6, as the following table gives.
+Pins on the west and east edges are on M4 and those on the north and south
+edges on M5.
+
+=======  =====  ===============================================================
+Edge     Pins   Ports, in order
+=======  =====  ===============================================================
+West     980    ``elem_*`` and ``probe_*``, lane 0 to the north, facing the
+                distribution partition's west pins, y = 46.3 to 209.7 um
+East     456    ``ret_*``, port 0 to the north, each facing its bank's retire
+                pins, y = 12.0 to 244.0 um
+North    123    ``axi_*``, then ``axi_clk_en`` and ``wm_*`` over the channel,
+                x = 2.0 to 57.5 um
+South    53     ``scan_*`` of the chains, ``rst_n``, ``axi_rst_n``, ``clk``,
+                ``test_mode`` and ``scan_en`` at the mouth of the channel,
+                x = 8.6 to 65.9 um
+=======  =====  ===============================================================
+
+The M7 reservation keeps 18 stripes of 4.8 um on the 14.4 um pitch, which
+cover 33.8% of the die's width. The supply pins are 17 pairs of M7 straps,
+0.544 um wide, one pair in each gap between stripes (VDD centred from
+x = 12.036 to 242.436 um, VSS from 10.948 to 241.348 um), and a strap of each
+net near the west and east edges. The pairs stand 1.020 um west of the middle
+of their gaps, so that one pair lies over the middle of the banks (section
+13.4).
+
+The scan chains are those of section 4. A bank's four chains hold 1,718,
+1,718, 1,717 and 1,717 flops, the wrappers' read selects among them, and the
+distribution partition's 1,337, 1,337, 1,337 and 1,336. The derivative's top
+stitches its 1,157 flops by place into chains 20 to 23 of 290, 289, 289 and
+289 flops, so the chip's patterns for them are the derivative's own.
+
+13.2 Port Budgets
+-----------------
+
+The block's port budgets are those of the 900 MHz column of section 5, and the
+partition budgets those of section 5.1 with no re-split. The distribution
+partition, signed off in B0 at 1.0 GHz with 60% outside its ``elem_valid``
+inputs, meets the released 70% at 900 MHz.
+
+13.3 Clock Tree
+---------------
+
+The following table gives the mean clock arrival at each level's registers
+from the flow's clock report, and the spread of arrivals at a level's port
+registers from the sign-off command, against the compact derivative.
+
+===============  ========================  ========================  ==================  ==================
+Level            Mean arrival SS / FF      Mean arrival SS / FF      Port skew,          Port skew,
+                 (compact)                 (split-memory)            compact             split-memory
+===============  ========================  ========================  ==================  ==================
+``scu_bank``     224.0 / 128.7 ps          236.2 / 136.2 ps          16.2 ps             16.7 ps
+``scu_dist``     193.1 / 113.0 ps          184.7 / 113.2 ps          14.1 ps             8.1 ps
+``spondee_scu``  324.0 / 184.4 ps          329.5 / 188.9 ps          13.9 ps             6.1 ps
+===============  ========================  ========================  ==================  ==================
+
+The top's figures are over its own registers, with the partitions as views.
+The top's tree brings each partition's registers to within 12.4 ps of the
+top's own mean arrival, by the flow's clock report. In a bank each macro
+clock pin is reached through its clock gate, about 33 ps after the bank's
+mean register arrival at SS.
+
+13.4 Supply and IR Drop
+-----------------------
+
+The derivative shares the 3% limit per rail as 2% at the top and 1% in each
+partition, with 3 mW taken for each of the sixteen macros. The following
+table gives the drops, VDD / VSS, from the sign-off command's ``ir`` check of
+each configuration, and their sums.
+
+=====================  =====  =======  ==================  ==================
+Level                  Share  Limit    Compact             Split-memory
+=====================  =====  =======  ==================  ==================
+``spondee_scu``        2%     12.6 mV  0.949% / 0.366%     0.382% / 0.380%
+``scu_bank``           1%     6.3 mV   0.399% / 0.447%     0.479% / 0.511%
+``scu_dist``           1%     6.3 mV   0.170% / 0.175%     0.120% / 0.120%
+bank and top, summed   3%     18.9 mV  1.348% / 0.813%     0.862% / 0.891%
+=====================  =====  =======  ==================  ==================
+
+The compact figures were measured against that derivative's shares of 2.3%
+and 0.7%. The sign-off's analysis draws a partition's current at the middle
+of its supply pins, so the figure at the top depends on how far the nearest
+strap of each rail stands from that point. In the compact top VSS stood
+0.49 um from it and VDD 1.58 um, which made its VDD drop 2.6 times its VSS
+drop. The derivative's top moves its strap pairs together so that one pair
+stands over the banks' middle (x = 155.49 um), each rail 0.54 um from it. The
+worst point of each rail at the top is ``u_bank0`` (2.68 and 2.66 mV), and in
+a bank its low data macro (3.36 and 3.57 mV). The drops rest on the
+typical-only SRAM view (section 10).
+
+The block draws 92.94 mW at TT on the workload, the banks 21.51 mW each with
+their macro clocks gated. With every macro clock running the bank would draw
+about 36.21 mW and the block about 151.7 mW, by the same run's activity.
+
+13.5 Spare Cells
+----------------
+
+The bank and the top carry B0's cluster (section 11.2), placed with the
+standard cells before the clock tree; the distribution partition carries
+B0's own clusters. The following table gives the inventory.
+
+=================  ========  ===============================  ======  ======  =======  ==========
+Level              Clusters  Places                           Spares  Ties    Share    Farthest
+                                                                                       cell
+=================  ========  ===============================  ======  ======  =======  ==========
+``scu_bank``       30        10 columns by 3 lines            360     30      1.21%    19.1 um
+``scu_dist``       27        B0's, 3 columns by 9 lines       324     27      1.18%    17.7 um
+``spondee_scu``    29        cover from a 5 um lattice,       348     29      3.71%    26.4 um
+                             the die's pins counted
+=================  ========  ===============================  ======  ======  =======  ==========
+
+The share counts the spares without their tie cells against the level's
+other cells in the final layout (29,637, 27,528 and 9,374). The partitions
+meet the 1% to 2% share and the 30 um reach. The top meets the reach, and its
+share of 3.71% is an open item, for the reason given in section 12.5.
+
+13.6 Hand-Off Views
+-------------------
+
+``make handoff`` gathers the derivative in ``build/handoff/rf64`` as it does
+the other revisions (section 9), with the constraints of ``constraints/eco``
+and the derivative's scripts and settings (``rf64.mk``, ``scu_bank_rf64.tcl``,
+``spondee_scu_rf64.tcl``, the spare and SRAM path scripts). Its SPEF files
+come from the sign-off runs of the ``_rf64`` configurations.

@@ -208,7 +208,7 @@ rf64-check-floorplan-$(TOP_LEVEL): $(RF64_TOP)/4_place.def
 # ---------------------------------------------------------------- pictures
 # Small pictures of the derivative's final layouts and of the bank's
 # floorplan trials at legal placement, trial 1 being the chosen one
-RF64_PICTURES := $(foreach level,scu_bank $(TOP_LEVEL),runs/images/rf64_$(level).png) \
+RF64_PICTURES := $(foreach level,scu_bank scu_dist $(TOP_LEVEL),runs/images/rf64_$(level).png) \
                  $(foreach trial,1 $(RF64_TRIALS),runs/images/rf64_bank_trial_$(trial).png)
 
 rf64-pictures: $(RF64_PICTURES)
@@ -216,6 +216,10 @@ rf64-pictures: $(RF64_PICTURES)
 runs/images/rf64_scu_bank.png: $(RF64_ECO)/scu_bank/final/scu_bank.def flow/lib/picture.tcl
 	LEVEL=scu_bank VARIANT=rf64 DEF=$< IMAGE=$@ IMAGE_PIXELS=480 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_RUN) flow/lib/picture.tcl > $(RF64_ECO)/scu_bank/picture.log 2>&1
+
+runs/images/rf64_scu_dist.png: $(RF64_ECO)/scu_dist/final/scu_dist.def flow/lib/picture.tcl
+	LEVEL=scu_dist DEF=$< IMAGE=$@ IMAGE_PIXELS=480 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_RUN) flow/lib/picture.tcl > $(RF64_ECO)/scu_dist/picture.log 2>&1
 
 define rf64_trial_picture
 runs/images/rf64_bank_trial_$(1).png: $(2)/4_place.def flow/lib/picture.tcl

@@ -113,6 +113,13 @@ release 1.3, B1              28b7dd3    spondee_scu  sign-off     +26.7 ps    0 
 release 1.3, compact         28b7dd3    scu_bank     sign-off     +63.7 ps    0          +9.95 ps  0        0 / 4,648     2026-12-22-release-1.3.rst
 release 1.3, compact         28b7dd3    scu_dist     sign-off     +21.8 ps    0          +10.4 ps  0        0 / 4,131     2026-12-22-release-1.3.rst
 release 1.3, compact         28b7dd3    spondee_scu  sign-off     +103.1 ps   0          +15.6 ps  0        0 / 1,102     2026-12-22-release-1.3.rst
+split-memory bank trial 1    179940e    scu_bank     placement    -42.7 ps    -247 ps    n/a       25       4,368 um2     2026-12-22-split-memory-derivative.rst
+split-memory bank trial 2    179940e    scu_bank     placement    -36.3 ps    -203 ps    n/a       34       4,356 um2     2026-12-22-split-memory-derivative.rst
+split-memory bank trial 3    179940e    scu_bank     placement    -41.0 ps    -259 ps    n/a       49       4,418 um2     2026-12-22-split-memory-derivative.rst
+split-memory, grid centred   a2c0398    spondee_scu  sign-off     +122.6 ps   0          +14.5 ps  0        0 / 1,130     2026-12-22-split-memory-derivative.rst
+split-memory derivative      a2c0398    scu_bank     sign-off     +61.6 ps    0          +11.8 ps  0        0 / 4,698     2026-12-22-split-memory-derivative.rst
+split-memory derivative      a2c0398    scu_dist     sign-off     +23.0 ps    0          +7.6 ps   0        0 / 4,175     2026-12-22-split-memory-derivative.rst
+split-memory derivative      91300d3    spondee_scu  sign-off     +112.3 ps   0          +14.7 ps  0        0 / 1,114     2026-12-22-split-memory-derivative.rst
 ===========================  =========  ===========  ===========  ==========  =========  ========  =======  ============  ==========================================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of

@@ -36,6 +36,7 @@ foreach macro $macros {
       set net [get_nets -of_objects $pin]
       set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
       if {[llength $driver] == 0} {
+        set gate_cell port
         break
       }
       set gate [get_cells -of_objects $driver]

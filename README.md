@@ -12,7 +12,8 @@ The block is built in ASAP7 as three levels: the top `spondee_scu`, four `scu_ba
 100 C); a timing ECO raises it to 900 MHz, and a 1.0 GHz grade is made from the routed 900 MHz layouts in the
 same floorplan. Stepping B adds spare cells to the grade (B0) and then changes the AXI4-Lite write response in
 metal alone (B1). A compact derivative carries stepping B at 900 MHz in partitions a fifth smaller, with a
-floorplan and layout of its own (223 x 229 um).
+floorplan and layout of its own (223 x 229 um), and a split-memory derivative builds each 128-word array from two
+64-word register files, sixteen in the block, in a 256 x 256 um die.
 
 ![Routed top level](runs/images/spondee_scu.png)
 
@@ -89,6 +90,17 @@ view, so those figures are estimates.
 | Compact derivative, power | no target; reported | bank 20.08 mW, distribution 4.39 mW, top with its partitions 86.88 mW (TT, workload) | sign-off `power` of the recorded runs | estimate |
 | Compact derivative, scan and four-state | every flop on a chain, 24 chains; no control output unknown after reset | 33,976 scan flops on 24 chains, each shifted end to end, the top's chains 20 to 23 stitched by place (290, 289, 289, 289); 318 spare flops on no chain; every control output known from edge 8 of reset | `make own-checks-compact` | met |
 | Compact derivative, standalone constraints | within 1 ps of the source constraints | 12 rows within 0.001 ps | `make check-handoff-sdc` | met |
+| Split-memory derivative, netlists | every released level's synthesized netlist unchanged; the wrapper equal to the released one | the four released netlists equal their hashes, the derivative's distribution partition and top equal the released netlists; 107,460 reads compared in 200,000 lockstep cycles, both bad wrappers caught | `make check-rf64-netlists`, `make check-rf64-wrapper` (`runs/2026-12-22-split-memory-derivative.rst`) | met |
+| Split-memory derivative, outline | bank at most 11,100 um2, distribution 7,470 um2, top 66,100 um2, near square | 193 x 57.5 um (11,098 um2), 45 x 166 um (7,470 um2, B0's layout), 256 x 256 um (65,536 um2) | sign-off `goals` of the `_rf64` configurations; top floorplan check `near-square` | met |
+| Split-memory derivative, starting utilization | bank 48%, distribution 50% | 47.6%, 50.1%; 49.5% and 52.5% after placement | `make own-checks-rf64` | met |
+| Split-memory derivative, bank floorplan | three arrangements judged at placement and global route | row 25, back-to-back pairs 34, turned 49 gcell edges of overflow, all in the entry logic; the row kept | bank trials in the run record | met |
+| Split-memory derivative, timing | 900 MHz at SS, hold at FF, every level, both modes | bank +61.6/+11.8 ps, distribution +23.0/+7.6 ps, top +112.3/+14.7 ps; flat +68.0 ps setup, +7.6 ps hold at FF; worst SRAM path +113.8 ps, every macro gate's enable 358 ps or more | sign-off `slack` of the recorded `_rf64` runs; `make own-checks-rf64`; `make rf64-sram-paths` | met |
+| Split-memory derivative, ECO rounds | counted | bank 0, top 62 (0.64%, hold buffers); distribution is B0's layout | ECO round logs; sign-off `frozen` (top) | met |
+| Split-memory derivative, static IR drop | at most 3% per rail: top 2%, each partition 1% | bank 0.479%/0.511%, distribution 0.120%/0.120%, top 0.382%/0.380% (VDD/VSS); worst sum 0.891% | sign-off `ir`; `make own-checks-rf64` | met |
+| Split-memory derivative, spare cells | 1% to 2% of each level's cells; every cell within 30 um | bank 1.21% (19.1 um), distribution 1.18% (17.7 um, B0's), top 3.71% (26.4 um) | `make own-checks-rf64` | partitions met; top share open (`signoff/pending`) |
+| Split-memory derivative, power | no target; reported | bank 21.51 mW with macro clocks gated (36.21 mW with them running, estimate), distribution 4.53 mW, top with its partitions 92.94 mW (151.7 mW ungated, estimate) | sign-off `power`; `make rf64-gating-power` | estimate |
+| Split-memory derivative, scan and four-state | every flop on a chain; macro clocks running in shift; no control output unknown after reset | 33,984 scan flops on 24 chains, each shifted end to end; every macro clock pin pulses on each shift edge; every control output known from edge 8 of reset | `make own-checks-rf64` | met |
+| Split-memory derivative, standalone constraints | within 1 ps of the source constraints | 12 rows within 0.001 ps | `make check-handoff-sdc HANDOFF_SDC_REVISIONS=rf64` | met |
 
 **Hold figures.** Every hold figure of this README is the sign-off command's, timed on its own extraction with
 via resistance and with every clock gate passing the clock. Release 1.1's standalone scan-shift constraints were
@@ -149,8 +161,37 @@ chip's patterns for them are its own (`doc/integration.rst` section 12.1).
 **Open.** The compact top's spares are 3.06% of its other cells against the 2% bound
 (`spares/spondee_scu_compact_share` in `signoff/pending`): its cells lie in five strips that the partitions hold
 more than 60 um apart, and 24 clusters are the fewest that bring every cell within 30 um, where 2% allows 15. The
-top's own drop differs between VDD (0.949%) and VSS (0.366%); a bank's nine VDD and ten VSS supply straps explain
-part of it, and the rest was not traced.
+top's own drop differs between VDD (0.949%) and VSS (0.366%). The cause is now traced
+(`runs/2026-12-22-split-memory-derivative.rst` section 5): the sign-off's analysis draws a bank's current at the
+middle of its supply pins, where the nearest VSS strap stands 0.49 um away and the nearest VDD strap 1.58 um, and
+a compact bank has ten VSS and nine VDD pin strips. The compact top's grid stands as released.
+
+## Split-memory derivative
+
+The split-memory derivative is stepping B at 900 MHz for a chip whose memory set offers the 64-word register file
+`fakeregfile_64x64` and not the 128-word one. Each 128 x 64 array is two macros, words 0 to 63 in the low one and
+64 to 127 in the high one, behind a second source file of the SRAM wrapper (`rtl/bank/rf64/`) that the define
+`SCU_RF64` connects; a flop loaded with read address bit 6 at each read selects the read data, and each macro's
+read and write clocks are gated, the read gates enabled from registers alone. The released netlists are unchanged
+byte for byte. The bank is 193 x 57.5 um with its four macros upright in a row, the distribution partition is
+B0's routed layout used whole, and the die is 256 x 256 um, its M7 strap pairs moved so that one stands over the
+banks' middle. It is built by `make rf64` with the settings `flow/LEVEL/rf64.tcl`. Its specification is
+`doc/specification.rst` section 18, its integration notes `doc/integration.rst` section 13, its review rows S1 to
+S7 in `doc/design_review.rst`, and its run record `runs/2026-12-22-split-memory-derivative.rst`, with pictures
+(`runs/images/rf64_*.png`).
+
+![Split-memory top](runs/images/rf64_spondee_scu.png)
+
+**State.** In the main build the sign-off command gave SIGNOFF PASS on `scu_bank_rf64`, `scu_dist_rf64` and
+`spondee_scu_rf64` with `--record`, and on the partitions with `--release` as well, and `make own-checks-rf64`
+passed with the top's spare share open. It is not yet part of a release: release 1.4's run from a fresh clone is
+still to be made.
+
+**Open.** The top's spares are 3.71% of its other cells against 2% (`spares/spondee_scu_rf64_share`), for the
+compact top's reason; a cover of the finished layout's cells at the full 30 um needs 22 clusters where 2% allows
+15. The bank's control mutant 105 (the read select loaded in every cycle) survives the locked bench, being
+invisible at the bank's ports; the wrapper's lockstep check catches it. The ungated power figures are estimates
+from the gated run's activity.
 
 ## Release 1.3
 
