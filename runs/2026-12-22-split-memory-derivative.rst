@@ -131,6 +131,20 @@ gaps as released, signed off with a drop of 0.827% on VDD and 0.365% on VSS
 derivative's layout; its placement moved with the grid, and its round added
 62 hold buffers (0.64% of 9,689 instances). The first top's round had added 73.
 
+The following table gives each ECO round on the routed database (``make
+rf64``, folders ``build/rf64/eco``), with its slack on its own extraction,
+functional mode. The bank's round found nothing to mend; the top's added hold
+buffers at the die's pins. The distribution partition is B0's layout and took
+no round.
+
+===============  ============================  ==================  ==================
+Level            Changed instances             Before: WNS / TNS   After: WNS / TNS
+===============  ============================  ==================  ==================
+``scu_bank``     0 of 30,031                   +49.8 ps / 0        +49.8 ps / 0
+``spondee_scu``  62 of 9,689 (0.64%), hold     +111.5 ps / 0       +111.5 ps / 0
+                 buffers
+===============  ============================  ==================  ==================
+
 5 Supply and Drop
 =================
 
@@ -254,6 +268,22 @@ its named item.
 
 The standalone hand-off constraints of the derivative (12 rows of level,
 mode and corner) agreed with the source constraints within 0.001 ps.
+
+With the records written, the sign-off command ran again on the three
+configurations with ``--release`` at commit acb24fa, the partitions side by
+side from 17:37 to 17:57 UTC and the top from 17:57 to 18:19, while other runs
+shared the machine:
+
+::
+
+   SIGNOFF PASS scu_bank_rf64: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS scu_dist_rf64: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS spondee_scu_rf64: 32 passed; not applicable: antenna, rebuilt
+
+CI (``.ci/run``) passed on a fresh clone of commit efa2ec0 with an empty home
+folder: 20 steps, none failed, among them the derivative's bench
+(``function-scu_bank_rf64``), its wrapper checks, the netlist comparison, its
+placed bank with the floorplan check, and ``--early`` on its placed bank.
 
 8 Against the 900 MHz Revision and the Compact Derivative
 =========================================================

@@ -183,9 +183,11 @@ S7 in `doc/design_review.rst`, and its run record `runs/2026-12-22-split-memory-
 ![Split-memory top](runs/images/rf64_spondee_scu.png)
 
 **State.** In the main build the sign-off command gave SIGNOFF PASS on `scu_bank_rf64`, `scu_dist_rf64` and
-`spondee_scu_rf64` with `--record`, and on the partitions with `--release` as well, and `make own-checks-rf64`
-passed with the top's spare share open. It is not yet part of a release: release 1.4's run from a fresh clone is
-still to be made.
+`spondee_scu_rf64`, first with `--record` and then with `--release` at commit acb24fa (bank 29, distribution 28 and
+top 32 checks passed), and `make own-checks-rf64` and its bad cases passed with the top's spare share open. CI
+(`.ci/run`) passed on a fresh clone of commit efa2ec0 with an empty home folder, 20 steps and none failed, among
+them the derivative's bench, wrapper checks, netlist comparison and placed bank. It is not yet part of a
+release: release 1.4's run from a fresh clone is still to be made.
 
 **Open.** The top's spares are 3.71% of its other cells against 2% (`spares/spondee_scu_rf64_share`), for the
 compact top's reason; a cover of the finished layout's cells at the full 30 um needs 22 clusters where 2% allows
