@@ -120,6 +120,25 @@ split-memory, grid centred   a2c0398    spondee_scu  sign-off     +122.6 ps   0 
 split-memory derivative      a2c0398    scu_bank     sign-off     +61.6 ps    0          +11.8 ps  0        0 / 4,698     2026-12-22-split-memory-derivative.rst
 split-memory derivative      a2c0398    scu_dist     sign-off     +23.0 ps    0          +7.6 ps   0        0 / 4,175     2026-12-22-split-memory-derivative.rst
 split-memory derivative      91300d3    spondee_scu  sign-off     +112.3 ps   0          +14.7 ps  0        0 / 1,114     2026-12-22-split-memory-derivative.rst
+release 1.4, 870 MHz         efa2ec0    scu_bank     sign-off     +59.0 ps    0          +11.6 ps  0        0 / 4,629     2026-12-22-release-1.4.rst
+release 1.4, 870 MHz         efa2ec0    scu_dist     sign-off     +15.3 ps    0          +11.4 ps  0        0 / 4,132     2026-12-22-release-1.4.rst
+release 1.4, 870 MHz         efa2ec0    spondee_scu  sign-off     +121.7 ps   0          +11.5 ps  0        0 / 1,323     2026-12-22-release-1.4.rst
+release 1.4, 900 MHz         efa2ec0    scu_bank     sign-off     +38.2 ps    0          +11.6 ps  0        0 / 4,629     2026-12-22-release-1.4.rst
+release 1.4, 900 MHz         efa2ec0    scu_dist     sign-off     +21.1 ps    0          +11.4 ps  0        0 / 4,132     2026-12-22-release-1.4.rst
+release 1.4, 900 MHz         efa2ec0    spondee_scu  sign-off     +99.6 ps    0          +11.5 ps  0        0 / 1,324     2026-12-22-release-1.4.rst
+release 1.4, 1.0 GHz         efa2ec0    scu_bank     sign-off     +27.1 ps    0          +10.9 ps  0        0 / 4,629     2026-12-22-release-1.4.rst
+release 1.4, 1.0 GHz         efa2ec0    scu_dist     sign-off     +14.8 ps    0          +7.6 ps   0        0 / 4,133     2026-12-22-release-1.4.rst
+release 1.4, 1.0 GHz         efa2ec0    spondee_scu  sign-off     +26.8 ps    0          +11.5 ps  0        0 / 1,325     2026-12-22-release-1.4.rst
+release 1.4, B0              efa2ec0    scu_bank     sign-off     +27.3 ps    0          +10.8 ps  0        0 / 4,672     2026-12-22-release-1.4.rst
+release 1.4, B0              efa2ec0    scu_dist     sign-off     +16.5 ps    0          +7.6 ps   0        0 / 4,175     2026-12-22-release-1.4.rst
+release 1.4, B0              efa2ec0    spondee_scu  sign-off     +26.8 ps    0          +11.5 ps  0        0 / 1,389     2026-12-22-release-1.4.rst
+release 1.4, B1              efa2ec0    spondee_scu  sign-off     +26.7 ps    0          +11.5 ps  0        0 / 1,389     2026-12-22-release-1.4.rst
+release 1.4, compact         efa2ec0    scu_bank     sign-off     +63.6 ps    0          +10.0 ps  0        0 / 4,648     2026-12-22-release-1.4.rst
+release 1.4, compact         efa2ec0    scu_dist     sign-off     +21.8 ps    0          +10.4 ps  0        0 / 4,131     2026-12-22-release-1.4.rst
+release 1.4, compact         efa2ec0    spondee_scu  sign-off     +103.1 ps   0          +15.6 ps  0        0 / 1,102     2026-12-22-release-1.4.rst
+release 1.4, split-memory    efa2ec0    scu_bank     sign-off     +61.6 ps    0          +11.8 ps  0        0 / 4,698     2026-12-22-release-1.4.rst
+release 1.4, split-memory    efa2ec0    scu_dist     sign-off     +23.0 ps    0          +7.6 ps   0        0 / 4,175     2026-12-22-release-1.4.rst
+release 1.4, split-memory    efa2ec0    spondee_scu  sign-off     +112.3 ps   0          +14.7 ps  0        0 / 1,114     2026-12-22-release-1.4.rst
 ===========================  =========  ===========  ===========  ==========  =========  ========  =======  ============  ==========================================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of

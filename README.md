@@ -24,7 +24,8 @@ channel, and the M7 stripes kept free for the cluster's refill buses.
 ## Targets and results
 
 Every figure below was measured in the release 1.3 run (`runs/2026-12-22-release-1.3.rst`), unless its row
-names another run. That run was `make signoff` and `make handoff check-handoff-sdc` in a fresh clone of commit
+names another run; the release 1.4 run (`runs/2026-12-22-release-1.4.rst`) gave the same sign-off figures for those
+layouts and the split-memory derivative's rows, but for mutant counts, which its record gives. That run was `make signoff` and `make handoff check-handoff-sdc` in a fresh clone of commit
 28b7dd3, with an empty build folder and an empty home folder; its sign-off figures of the thirteen configurations
 of release 1.2 equal those of release 1.2's run (commit 3e9d43a), but for the distribution partition's mutant
 counts. Stepping A's RTL is that of the RTL freeze at
@@ -182,18 +183,54 @@ S7 in `doc/design_review.rst`, and its run record `runs/2026-12-22-split-memory-
 
 ![Split-memory top](runs/images/rf64_spondee_scu.png)
 
-**State.** In the main build the sign-off command gave SIGNOFF PASS on `scu_bank_rf64`, `scu_dist_rf64` and
-`spondee_scu_rf64`, first with `--record` and then with `--release` at commit acb24fa (bank 29, distribution 28 and
-top 32 checks passed), and `make own-checks-rf64` and its bad cases passed with the top's spare share open. CI
-(`.ci/run`) passed on a fresh clone of commit efa2ec0 with an empty home folder, 20 steps and none failed, among
-them the derivative's bench, wrapper checks, netlist comparison and placed bank. It is not yet part of a
-release: release 1.4's run from a fresh clone is still to be made.
+**State.** The derivative is released in release 1.4 (below): in that run the sign-off command gave SIGNOFF PASS
+with `--release` on `scu_bank_rf64`, `scu_dist_rf64` and `spondee_scu_rf64`, and `make own-checks-rf64` passed with
+the top's spare share open. Its recorded runs are those of the main build at commits a2c0398 (partitions) and
+91300d3 (top). CI (`.ci/run`) passed on a fresh clone of commit efa2ec0 with an empty home folder, 20 steps and
+none failed, among them the derivative's bench, wrapper checks, netlist comparison and placed bank.
 
 **Open.** The top's spares are 3.71% of its other cells against 2% (`spares/spondee_scu_rf64_share`), for the
 compact top's reason; a cover of the finished layout's cells at the full 30 um needs 22 clusters where 2% allows
 15. The bank's control mutant 105 (the read select loaded in every cycle) survives the locked bench, being
 invisible at the bank's ports; the wrapper's lockstep check catches it. The ungated power figures are estimates
 from the gated run's activity.
+
+## Release 1.4
+
+Release 1.4 is commit efa2ec0, with its release run in `runs/2026-12-22-release-1.4.rst`. Seven layouts are
+**signed off**: the six of release 1.3 (870 MHz base, 900 MHz ECO revision, 1.0 GHz grade, B0, B1 and the compact
+derivative) and the split-memory derivative, stepping B at 900 MHz with each 128-word array built from two 64-word
+register files. The run was made from a fresh clone of efa2ec0 beside the locked limits, with an empty build folder,
+an empty home folder and `THREADS=4 SIGNOFF_JOBS=5 SIGNOFF_PARALLEL=3`; it started 1 h 49 min into its session, once
+the derivative was signed off in the main build. `make signoff` ran for 156 minutes and ended with exit 0: it rebuilt
+every layout, found the 26 DEF and GDS files of release 1.2 and the six of release 1.3 equal to their hashes and the
+released netlists equal to theirs, gave SIGNOFF PASS with `--release` on all nineteen configurations (the sixteen of
+release 1.3, `scu_bank_rf64`, `scu_dist_rf64` and `spondee_scu_rf64`), and passed the own checks of all seven
+layouts. The derivative's six DEF and GDS files equal those of the main build (`runs/release-1.4.sha256`).
+`make handoff check-handoff-sdc check-handoff-sdc-bad` then ended with exit 0, with 76 of 76 standalone-constraint
+rows passing, the derivative gathered in `build/handoff/rf64`. CI (`.ci/run`) passed on a fresh clone of efa2ec0
+with an empty home folder: 20 steps, none failed.
+`signoff` is a tool that the project needs, and only its SIGNOFF PASS counts as signed off.
+
+Closed: everything closed in release 1.3; the split-memory derivative's RTL with the released netlists unchanged byte
+for byte and its wrapper equal to the released one in lockstep simulation, its outlines within their goals (bank
+11,098 um2, distribution 7,470 um2 as B0's layout, a 256 x 256 um die against 66,100 um2), its starting utilization
+(47.6% and 50.1%), three bank floorplans judged at placement and global route, timing at 900 MHz in both modes at
+every level and flat, the macro read-clock gates enabled from registers alone (S1) and held open by `test_mode` in
+shift (S2), the drop shared as 2% and 1% (worst sum 0.891%), spares placed before the clock tree in the new layouts,
+the compact top's VDD/VSS drop asymmetry traced, and its standalone constraints.
+
+Open:
+- Spare shares at the top: B0's 4.14%, the compact top's 3.06% and the split-memory top's 3.71% against the 2%
+  bound, the three rows of `signoff/pending`. The tops' cells lie in strips that the partitions hold apart, and a
+  cover of the split-memory top's finished cells at 30 um needs 22 clusters where 2% allows 15.
+- Up to three mutants of each level's draw of 30 survive, each argued in `runs/2026-12-21-mutant-survivors.rst`; the
+  split-memory bank's control survivor (the read select loaded in every cycle) is invisible at the bank's ports and
+  caught by the wrapper's lockstep check, and a bench test for it needs a bench that the locked one cannot take now.
+  The distribution partition's counts move between runs with the command's 20 s proof limit.
+- Every SRAM figure rests on the kit's typical-only view and is an estimate; the ungated power of the split-memory
+  derivative is an estimate from the gated run's activity.
+- The compact top's grid stands as released, with its traced 0.949% / 0.366% drop.
 
 ## Release 1.3
 
