@@ -126,7 +126,8 @@ module four_state_sim;
 
   // ---------------------------------------------------------------- sequence
   // Every input is known from the start; the flops are not. Both resets are
-  // held for the specification's 8 core cycles before the outputs are judged.
+  // held for 8 core cycles, the core reset's least width, before the outputs
+  // are judged.
   initial begin
     int failures;
 

@@ -205,9 +205,10 @@ module scu_bank_probe
     lookup_several <= tree_several[LEVELS][0];
   end
 
-  // The probe has the port, except in the cycle after a probe read that did
-  // not forward, and after the pick has waited four cycles running. The
-  // first case uses the compare of the previous read straight from the SRAM.
+  // The probe has the port, except that a waiting pick takes it in the cycle
+  // after a probe read that did not forward, and once it has waited four
+  // cycles running. The first case uses the compare of the previous read
+  // straight from the SRAM.
   logic       check_valid;
   logic       check_read;
   logic       word_equal;
