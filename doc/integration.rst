@@ -171,16 +171,14 @@ to 399.8 ps, and the AXI domain's worst setup skew from 108.2 ps to 110.0 ps
 
 The block has two resets, both active low. ``rst_n`` resets the core domain and
 ``axi_rst_n`` resets the AXI domain. Each can be asserted at any time, also
-alone, and is synchronized inside the block, so the chip may drive them from
-any source. The block's flops have no asynchronous reset, so ``clk`` and the
-enable ``axi_clk_en`` must run while a reset is asserted, and ``rst_n`` must
-stay low for at least 8 core cycles. Neither reset has a timing relation to a
-clock at the pins. Inside the block the path from each reset pin to its
-synchronizer is bounded to 60% of a core period. After a core reset the core
-must number
-its first instruction 1 and hold ``wm_commit`` at 0 until that instruction has
-committed. The port timing of each reset is given in the Spondee-SCU Interface
-Specification, section 13.
+alone, and is synchronized inside the block, so the chip may drive them from any
+source. The block's flops have no asynchronous reset, so ``clk`` and the enable
+``axi_clk_en`` must run while a reset is asserted. Neither reset has a timing
+relation to a clock at the pins. Inside the block the path from each reset pin
+to its synchronizer is bounded to 60% of a core period. After a core reset the
+core must number its first instruction 1 and hold ``wm_commit`` at 0 until that
+instruction has committed. The least width of each reset and its timing at the
+ports are given in the Spondee-SCU Interface Specification, section 13.
 
 
 4 Scan and Test

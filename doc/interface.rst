@@ -221,8 +221,9 @@ lane is shown (section 11.1). The rules of sections 5.2 and 6.2 and rules 1 and
 The load-store unit presents elements in program order, lane 0 oldest within a
 group and each group younger than the one before. Any lane may address any
 bank, and all four lanes may address one bank. With addresses spread over the
-banks, one group is accepted per cycle. With every element to one bank, that
-bank takes one element per cycle.
+banks, that is with each group holding at most one element for each bank, one
+group is accepted per cycle. With every element to one bank, that bank takes
+one element per cycle.
 
 The element index is held with the element and is not returned at any port.
 
@@ -248,7 +249,8 @@ assertion:
 
 1. Probe port k carries only addresses with addr[7:6] = k.
 2. A probe is sent only for a load younger than every element accepted before
-   it.
+   it, and only once every element older than the load has been accepted, at
+   the probe's edge at the latest.
 3. From the edge at which a load's probe is accepted until that probe is
    answered no-match or forward, no element younger than the load is sent.
    Elements accepted at the same edge as the probe are therefore older than
@@ -339,8 +341,8 @@ the window, and not the unit.
 No element that is held, that is, accepted at the element ports and not yet
 accepted at its retire port, has a sequence number at or below
 ``wm_drained``. ``wm_drained`` is 0 after a reset of the core domain. Every
-other value that it takes is a value that ``wm_commit`` had at an earlier edge.
-It never moves back, except at a reset.
+other value that it takes is a value that ``wm_commit`` had at an earlier edge
+since ``rst_n`` was last released. It never moves back, except at a reset.
 
 ``wm_drained`` catches up with a ``wm_commit`` that stops. Let ``wm_commit``
 be sampled at one value W at every edge from t0 on, and let t1 be the edge at
@@ -553,14 +555,16 @@ Two elements to one word, one group        Retired in lane order, lane 0 first.
 Two elements to one word, two groups       Retired in the order of their groups.
 Elements to different words                Order free, within a bank and between banks.
 Element and probe to one word, same edge   The element is in the probe's set S (section 6.3).
-Element to a probed word after the probe   Not seen by the probe. Sending rule 3 allows only older elements.
+Element to a probed word after the probe   Never sent. Sending rules 2 and 3 allow no element after the probe's edge until the
+                                           probe is answered no-match or forward.
 Probe and insertion of an element of S     Answered retry while the element is in the distribution partition or in the bank's
                                            input or insertion stage, and by section 6.3 afterwards.
 Probe and retire of an element of S        The element stays in S while it is offered and until its retire is accepted. The
                                            probe is answered forward, retry, or no-match only if all of S has retired.
-Probe and pick on a bank's read port       A probe that needs the read port takes it, except in the cycle after a probe read that
-                                           did not forward and after the pick has waited four cycles running. A probe refused
-                                           the port is answered retry. Retire gets the port in at least one of every five cycles.
+Probe and pick on a bank's read port       A probe that needs the read port takes it, except when a pick waits for it in the cycle
+                                           after a probe read that did not forward, or has waited four cycles running. A probe
+                                           refused the port is answered retry. Retire gets the port in at least one of every five
+                                           cycles.
 Element sent and credit returned, 1 cycle  Both are counted, and the counter is unchanged.
 Group moved and head sent, one queue       The sent entry counts as free at that edge (section 9.1).
 Lane shown while ``elem_ready`` is low     Not an element. Any value is allowed, and only ELEM_STALL counts it (section 5.1).
@@ -587,19 +591,25 @@ First cycle after each reset               Section 13.3.
 
 A reset of the core domain alone discards every pending element, every probe in
 flight and the ring state, and returns the control register and the counters to
-their reset values. ``wm_drained`` returns to 0. The AXI4-Lite slave is not
-reset. It answers every transaction that it accepted before the reset. A
-request that reaches the registers before the AXI edge at which the slave sees
-the core reset is performed normally, and is answered as section 10 gives for
-its stepping. A request that reaches them from that edge on is answered OKAY,
-with nothing written for a write and data 0 for a read, whatever its address
-and in both steppings.
+their reset values. Counting edge 0 as the first edge at which ``rst_n`` is
+sampled low, ``wm_drained`` may still change at edges 0 and 1 and is 0 from
+edge 2 on. The AXI4-Lite slave is not reset. It answers every transaction that
+it accepted before the reset. A request that reaches the registers before the
+AXI edge at which the slave sees the core reset is performed normally, and is
+answered as section 10 gives for its stepping. A request that reaches them from
+that edge on is answered OKAY, with nothing written for a write and data 0 for
+a read, whatever its address and in both steppings.
 
 The slave samples the synchronized core reset at every rising edge of
-``axi_clk``. From the first such edge at which it is seen asserted, the AXI4-Lite
-ready signals are low and the control register and counters are in reset, and
-both end at the first edge at which it is seen released. The registers are
-therefore never in reset while a ready is high.
+``axi_clk``. Counting edge 0 as the first edge of ``clk`` at which ``rst_n`` is
+sampled low (or high), the slave sees the assertion (or the release) at the
+first rising edge of ``axi_clk`` from edge 2 on. From the edge at which it sees
+the assertion, the AXI4-Lite ready signals are held low and the control
+register and counters are in reset, and both end at the edge at which it sees
+the release. The registers leave reset at that edge whether or not the AXI
+domain is in reset, and count from then on, while the ready signals stay low
+until the AXI domain is out of reset as well. The registers are therefore never
+in reset while a ready is high.
 
 ``rst_n`` passes the top's two-flop synchronizer and two re-timing flops in each
 partition. Counting edge 0 as the first edge at which ``rst_n`` is sampled low,
@@ -629,6 +639,11 @@ and after the release each stays 2'b00 until the first response on its channel,
 that is until the edge at which ``axi_bvalid`` or ``axi_rvalid`` first rises.
 This holds after the reset at power-up too. ``axi_rdata`` is not reset.
 
+``axi_rst_n`` must stay low for at least two rising edges of ``axi_clk``. After
+a reset seen at one edge only, ``axi_bvalid`` and ``axi_rvalid`` fall one edge
+after the master has left reset, so the master could take a response to a
+transaction that it never issued.
+
 13.3 First Cycle After a Reset
 ------------------------------
 
@@ -642,5 +657,5 @@ counters start at ``ENTRIES``, and ``wm_drained`` is 0.
 
 Counting edge 0 as the first rising edge of ``axi_clk`` at which ``axi_rst_n``
 is sampled high, the slave's ready signals rise at edge 1, provided that the
-core domain is out of reset, and the first transaction can be accepted at
-edge 2.
+slave has seen the core domain's release (section 13.1), and the first
+transaction can be accepted at edge 2.

@@ -22,9 +22,10 @@ buffer to the banks and returns the drained watermark, at or below which every
 element has retired. An AXI4-Lite port holds control, status and event
 counters.
 
-With addresses spread over the banks, the unit accepts four elements per cycle
-and answers one probe per bank per cycle, and each bank retires one element
-per cycle unless a forward takes its read port.
+With addresses spread over the banks (Spondee-SCU Interface Specification,
+section 5.2), the unit accepts four elements per cycle and answers one probe
+per bank per cycle, and each bank retires one element per cycle unless a
+forward takes its read port.
 
 The unit is built in ASAP7. The base revision is signed off at 870 MHz
 (1.1494 ns) at SS, 0.63 V and 100 C. The final revision runs at 900 MHz
@@ -356,23 +357,26 @@ add retries.
 Both SRAMs of a bank have one read port, shared by retire and probe. Only a
 probe that reaches step 4 needs it, and such a probe takes it ahead of the
 pick register, which then waits that cycle, and so does the next pick. Two
-cases give the port to the pick instead:
+cases give the port to a waiting pick instead:
 
 - The cycle after a probe read that did not forward, in which that probe's
   full-address compare is made on the read data.
 - A cycle in which the pick has already waited four cycles running.
 
-In those cycles a probe that needs the port is answered retry. Retire therefore
-keeps at least one read in every five cycles under any probe load, and a stream
-of probes that are replayed without forwarding cannot starve it.
+In those cycles a probe that needs the port is answered retry. With no pick
+waiting, the probe takes the port and is answered by section 7.1. Retire
+therefore keeps at least one read in every five cycles under any probe load,
+and a stream of probes that are replayed without forwarding cannot starve it.
 
 7.3 Liveness
 ------------
 
 A retry does not change any state. A probe that is answered retry is replayed
-by the load-store unit. No younger element is sent while the load waits
-(Spondee-SCU Interface Specification, section 6.2), so every element that
-causes the retry is older than the load and commits. With the retire ports
+by the load-store unit. Every element older than the load is accepted by the
+edge of its probe, and no younger element is sent until the load is answered
+no-match or forward (Spondee-SCU Interface Specification, section 6.2). No
+element is therefore sent while the load waits, and every element that causes
+the retry is older than the load and commits. With the retire ports
 ready, the replayed probe is answered no-match or forward in the end.
 
 
@@ -556,8 +560,9 @@ The unit has two reset domains. ``rst_n`` resets the core domain and
 any time. Each is released through ``scu_reset_sync`` in its own clock domain
 (``rst_n`` on ``clk``, ``axi_rst_n`` on ``axi_clk``), and each partition
 re-times the synchronized core reset by two flops. No flop has an asynchronous
-reset, since no ASAP7 scan flop has one. Resets are synchronous, so the clock
-must run while a reset is asserted, for at least 8 core cycles. The following
+reset, since no ASAP7 scan flop has one. Resets are synchronous, so the clocks
+must run while a reset is asserted, and each reset must meet its least width
+(interface specification, sections 13.1 and 13.2). The following
 table gives what each reset does when it is asserted alone.
 
 ==============  ==============================================================  =============================================================
@@ -577,8 +582,10 @@ lost with the rest of the state. The slave's requests to the core-domain
 registers pass a toggle handshake, which ignores the toggle while the AXI domain
 is in reset, so an AXI reset alone never writes a register. The control
 register and counters take the core reset from the slave's copy of it on
-``axi_clk``. They enter and leave reset at the AXI edges at which the slave's
-ready signals fall and rise, so no request is accepted while they are in reset.
+``axi_clk``. They are in reset from the AXI edge at which the slave sees the
+core reset asserted to the edge at which it sees the release, whether or not
+the AXI domain is in reset. The slave's ready signals are low over those edges,
+so no request is accepted while they are in reset.
 A request that the slave accepted before and issues in the first core cycles of
 the reset still reaches them while they are in reset. It is answered OKAY with
 nothing done, in stepping A and in stepping B alike, so that in stepping B a

@@ -139,6 +139,7 @@ release 1.4, compact         efa2ec0    spondee_scu  sign-off     +103.1 ps   0 
 release 1.4, split-memory    efa2ec0    scu_bank     sign-off     +61.6 ps    0          +11.8 ps  0        0 / 4,698     2026-12-22-release-1.4.rst
 release 1.4, split-memory    efa2ec0    scu_dist     sign-off     +23.0 ps    0          +7.6 ps   0        0 / 4,175     2026-12-22-release-1.4.rst
 release 1.4, split-memory    efa2ec0    spondee_scu  sign-off     +112.3 ps   0          +14.7 ps  0        0 / 1,114     2026-12-22-release-1.4.rst
+port rules                   ca8a775    spondee_scu  bench        n/a         n/a        n/a       n/a      n/a           2026-12-23-port-rules.rst
 ===========================  =========  ===========  ===========  ==========  =========  ========  =======  ============  ==========================================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run of

@@ -57,11 +57,11 @@ view, so those figures are estimates.
 | Top drop, stepping B0 | the top's 2% share | 1.877% / 1.959% (VDD / VSS), as in the grade; worst sum 2.409% | sign-off `ir` of `spondee_scu_b0`; `own-checks-b0` | met |
 | Stepping B1, metal-only change | SLVERR on every read-only register in stepping B; only metal and via layers changed | every bench run passes in stepping B and the stuck response bit is caught; `frozen` keeps base layers, pins, outline, and M6 to M9 with V5 to V8; 6 spares, 18 nets; `equiv` and `rtl` proved against stepping B; top +26.7/+11.5 ps; scan chain 21 takes the new flop and turns from inverted to true | sign-off of `spondee_scu_b1` with `--release`; `own-checks-b1` | met |
 | Power | no target; reported | bank 19.65, 20.11, 21.67 mW; distribution 4.37, 4.52, 5.03 mW; top with its partitions 85.42, 87.48, 94.52 mW (870 MHz, 900 MHz, 1.0 GHz; TT, workload, 3 mW added to each SRAM) | sign-off `power` of the recorded runs (`runs/signoff.csv`) | estimate |
-| Elements accepted | at least 3.95 a cycle, spread addresses | 4.00 | bench `workload` | met |
-| Retires | at least 3.95 a cycle | 4.00 | bench `workload` | met |
+| Elements accepted | at least 3.95 a cycle, addresses spread over the banks (Interface Specification, section 5.2) | 4.00 | bench `workload` | met |
+| Retires | at least 3.95 a cycle, addresses spread over the banks (Interface Specification, section 5.2) | 4.00 | bench `workload` | met |
 | Probes answered | at least 3.95 a cycle | 4.00 | bench `workload` | met |
 | Probe latency | at most 11 cycles | 8 in every run | bench, every run | met |
-| Drained watermark | equals a stopped `wm_commit` within 32 cycles of the last retire at or below it | at most 8 cycles in every run | bench, every run (`runs/2026-12-21-testbench-rules.rst`) | met |
+| Drained watermark | equals a stopped `wm_commit` W from edge max(t0, t1) + 32 on, where W is sampled from edge t0 on and t1 is the edge of the last retire at or below W (Interface Specification, section 8.2) | at most 8 edges after max(t0, t1) in every run | bench, every run (`runs/2026-12-21-testbench-rules.rst`, `runs/2026-12-23-port-rules.rst`) | met |
 | Pending elements per bank | 96 to 128 | 128 | trial synthesis | met |
 | Cells | about 121,000 | 115,692 synthesized logic cells (4 x 22,763 + 19,759 + 4,881 own), 157,641 placed with scan, clock tree and repair | sign-off `size`, `levels`, `placement`; `make targets` | as planned |
 | SLVT share | at most 25% of cells across the block | 0.0% in the base | `make targets` | met |
