@@ -61,7 +61,7 @@ view, so those figures are estimates.
 | Retires | at least 3.95 a cycle, addresses spread over the banks (Interface Specification, section 5.2) | 4.00 | bench `workload` | met |
 | Probes answered | at least 3.95 a cycle | 4.00 | bench `workload` | met |
 | Probe latency | at most 11 cycles | 8 in every run | bench, every run | met |
-| Drained watermark | equals a stopped `wm_commit` W from edge max(t0, t1) + 32 on, where W is sampled from edge t0 on and t1 is the edge of the last retire at or below W (Interface Specification, section 8.2) | at most 8 edges after max(t0, t1) in every run | bench, every run (`runs/2026-12-21-testbench-rules.rst`, `runs/2026-12-23-port-rules.rst`) | met |
+| Drained watermark | equals a stopped `wm_commit` W from edge max(t0, t1) + 32 on, where W is sampled from edge t0 on and t1 is the edge of the last retire at or below W (Interface Specification, section 8.2) | W on `wm_drained` at edge max(t0 + 12, t1 + 8) at the latest, at most 12 edges after max(t0, t1), derived from the stage counts of section 8.2 and not measured; the bound of 32 held in every bench run | stage counts read in the RTL (`runs/2026-12-23-drain-figure.rst`); bench, every run (`runs/2026-12-21-testbench-rules.rst`, `runs/2026-12-23-port-rules.rst`) | met |
 | Pending elements per bank | 96 to 128 | 128 | trial synthesis | met |
 | Cells | about 121,000 | 115,692 synthesized logic cells (4 x 22,763 + 19,759 + 4,881 own), 157,641 placed with scan, clock tree and repair | sign-off `size`, `levels`, `placement`; `make targets` | as planned |
 | SLVT share | at most 25% of cells across the block | 0.0% in the base | `make targets` | met |
